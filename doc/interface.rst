@@ -1,0 +1,253 @@
+Interface
+=========
+
+The block has three clocked interfaces: the sample input on the west edge, the
+two output streams on the east edge, and the register port on the north edge.
+The scan ports on the south edge are used in test mode only.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - width
+     - direction
+     - clock
+     - description
+   * - west
+     - ``smp_in_data``
+     - 24
+     - in
+     - ``clk_dsp``
+     - I in bits 11:0, Q in bits 23:12
+   * - west
+     - ``smp_in_valid``
+     - 1
+     - in
+     - ``clk_dsp``
+     - sample present; no back-pressure
+   * - east
+     - ``ofdm_out_data``
+     - 32
+     - out
+     - ``clk_dsp``
+     - I in bits 15:0, Q in bits 31:16
+   * - east
+     - ``ofdm_out_valid``
+     - 1
+     - out
+     - ``clk_dsp``
+     - one OFDM output
+   * - east
+     - ``scq_out_data``
+     - 32
+     - out
+     - ``clk_dsp``
+     - I in bits 15:0, Q in bits 31:16
+   * - east
+     - ``scq_out_tag``
+     - 2
+     - out
+     - ``clk_dsp``
+     - SC-QAM channel number
+   * - east
+     - ``scq_out_valid``
+     - 1
+     - out
+     - ``clk_dsp``
+     - one SC-QAM output
+   * - north
+     - ``clk_dsp``
+     - 1
+     - in
+     -
+     - sample clock, 1.0 ns
+   * - north
+     - ``clk_cfg``
+     - 1
+     - in
+     -
+     - register-port clock, 5.0 ns
+   * - north
+     - ``rst_dsp_n``
+     - 1
+     - in
+     -
+     - reset of the ``clk_dsp`` domain, active low
+   * - north
+     - ``rst_cfg_n``
+     - 1
+     - in
+     -
+     - reset of the ``clk_cfg`` domain, active low
+   * - north
+     - ``cfg_req``
+     - 1
+     - in
+     - ``clk_cfg``
+     - transfer request
+   * - north
+     - ``cfg_we``
+     - 1
+     - in
+     - ``clk_cfg``
+     - 1 for a write
+   * - north
+     - ``cfg_addr``
+     - 12
+     - in
+     - ``clk_cfg``
+     - word address
+   * - north
+     - ``cfg_wdata``
+     - 32
+     - in
+     - ``clk_cfg``
+     - write data
+   * - north
+     - ``cfg_ack``
+     - 1
+     - out
+     - ``clk_cfg``
+     - transfer done, one cycle
+   * - north
+     - ``cfg_rdata``
+     - 32
+     - out
+     - ``clk_cfg``
+     - read data, valid with ``cfg_ack``
+   * - south
+     - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable; clock-gate test enable
+   * - south
+     - ``scan_mode``
+     - 1
+     - in
+     -
+     - test mode: reset synchronizers bypassed
+   * - south
+     - ``scan_in``
+     - 16
+     - in
+     - chain's clock
+     - scan chain inputs
+   * - south
+     - ``scan_out``
+     - 16
+     - out
+     - chain's clock
+     - scan chain outputs
+
+Every output comes from a register. In functional mode ``scan_en`` and
+``scan_mode`` are low.
+
+Register port
+-------------
+
+A transfer starts when ``cfg_req`` is high while the port is idle, and
+``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` are sampled then. The requester holds
+them and ``cfg_req`` until ``cfg_ack``. ``cfg_ack`` is high for one ``clk_cfg``
+cycle, with ``cfg_rdata`` valid for a read. ``cfg_rdata`` is zero after a write.
+A request that is still high in the cycle after ``cfg_ack`` starts the next
+transfer once the port is idle again. The port crosses into ``clk_dsp`` by a
+four-phase handshake, so a transfer takes about six ``clk_cfg`` cycles.
+
+Registers
+---------
+
+Addresses are word addresses. Reads of an address that is not listed return
+zero, and writes to it are ignored. Every register below lives in ``clk_dsp`` and
+is cleared by ``rst_dsp_n`` unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x43485A00 + ``LANES``
+   * - 0x001
+     - ``CTRL``
+     - read, write
+     - bit 0 ``ofdm_en``, bit 1 ``scq_en``
+   * - 0x002
+     - ``STATUS``
+     - read; write 1 to clear bit 2
+     - bit 0 ``armed``, bit 1 ``done``, bit 2 ``refused`` (sticky), bit 3
+       ``active_set`` (0 for A), bit 4 ``coef_busy``
+   * - 0x003
+     - ``SWAP_COUNT``
+     - read, write
+     - input sample count at which the swap takes effect
+   * - 0x004
+     - ``SWAP_ARM``
+     - write
+     - writing bit 0 as 1 arms the swap and clears ``done``; reads zero
+   * - 0x005
+     - ``SAMPLE_COUNT``
+     - read
+     - input samples accepted since ``rst_dsp_n``, modulo 2^32
+   * - 0x008 + c
+     - ``FCW``\ c
+     - read, write
+     - frequency word of SC-QAM channel c, for c below C
+   * - 0x010 + i
+     - ``COEF_DATA``\ i
+     - read, write
+     - staging word, bits 32i+31:32i of a 256-bit store word (i = 0 to 7);
+       not reset
+   * - 0x018
+     - ``COEF_CMD``
+     - write
+     - bits 5:0 store address; bit 8 set writes the staging word into the
+       store, clear reads the store word into the staging word; reads zero
+
+Coefficient store access
+------------------------
+
+A ``COEF_CMD`` write is acknowledged once the store access is complete. Filter
+reads of the store come first, and a register access waits for the next cycle
+without one, at most 16 cycles. A read command therefore leaves the store word
+in ``COEF_DATA`` before the transfer ends.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write of store word 4 or 5, ``SWAP_COUNT`` or ``SWAP_ARM`` from
+       arming until ``done``
+     - refused: nothing changes and ``refused`` is set
+   * - register write of the active OFDM set while not armed
+     - accepted; every OFDM batch uses either the old or the new word, never a
+       mix, and batches that read the store after the write use the new word
+   * - register write of an SC-QAM store word while the path runs
+     - accepted; a batch that is in progress may use the old word for some
+       16-tap groups and the new one for later groups
+   * - filter read and register access to the store in one cycle
+     - the filter read goes first; the register access takes the next free
+       cycle
+   * - two transfers to one address
+     - the port carries one transfer at a time, so they take effect in the
+       order of their acknowledges
+   * - ``rst_dsp_n`` during a transfer
+     - the transfer is held until the reset ends and then takes effect against
+       the reset register values; a read in flight returns the value from
+       before or after the reset
+   * - ``rst_cfg_n`` during a transfer
+     - the transfer may or may not take effect, and is not acknowledged
+   * - ``SWAP_ARM`` with the count already passed
+     - the swap fires at the next OFDM slot that starts after the arm write
