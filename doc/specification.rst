@@ -179,7 +179,7 @@ Word q of a stream lies in ring position r = q mod (ring length), at row
 (first row) + floor(r / B). Each halfband output y[m] completes one OFDM word:
 L0 word (m-1)/2 when m is odd, and L1 word (m-2)/2 when m is even and at least
 2. Every second rotated sample of a channel, z_c[m] with m odd, completes its
-word (m-1)/2. Completed words wait in a write queue of each stream, 8 samples
+word (m-1)/2. Completed words wait in a write queue of each stream, 8 words
 for the OFDM stream and 4 words for each channel, and are written in order.
 
 Batches
@@ -223,6 +223,15 @@ when every channel has written 8 (p0 + K) words. When the array is free to start
 a batch in a cycle, a ready SC-QAM batch starts first, otherwise a ready OFDM
 batch. A batch starts in the issue cycle after the previous batch's last one at
 the earliest.
+
+An OFDM batch does not start while the OFDM write queue holds more than 3 words
+or any channel's queue more than 1 word. The array then idles and the queues
+write. An OFDM batch reads every bank in every cycle, so back-to-back OFDM
+batches would otherwise leave the queues no write cycle, and under the burst
+pattern the OFDM queue would need 27 words at B = 6. With the rule, from the
+check to the next free bank cycle is at most 17 cycles, in which the input
+limits allow at most 5 new OFDM words and 3 new words a channel, so the queues
+stay within 8 and 4 words.
 
 Bank reads come first. In each cycle, each stream's write queue writes its
 oldest word if that word's bank is not read in that cycle. The OFDM queue wins
@@ -297,3 +306,114 @@ returns either the value from before the reset or the value after it.
 ``rst_cfg_n`` alone clears the register-port interface only. A transfer in
 flight when it is asserted may or may not have taken effect in ``clk_dsp``, and
 is not acknowledged.
+
+Filter responses
+----------------
+
+The figures in this section are gains relative to DC, computed from the integer
+coefficients by ``python3 model/design.py``. The same script designs the OFDM
+and SC-QAM sets below and prints their taps.
+
+**Halfband.** The coefficients are a 31-tap halfband with a Kaiser window of
+beta 5, normalized to a DC gain of one, scaled by 2^18 and rounded. The centre
+tap is then set to 2^17, and tap 14 (with tap 16) takes the rounding residue, so
+that the even taps sum to exactly 2^17. The model rebuilds the coefficients in
+this way and checks them against the table of the Halfband decimator section.
+Frequencies are at the input rate of 409.6 Msps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ripple from 0 to 60 MHz
+     - 0.007 dB
+   * - ripple from 0 to 80 MHz
+     - 0.028 dB
+   * - gain at 90 MHz
+     - -0.89 dB
+   * - gain at 96 MHz
+     - -2.59 dB
+   * - gain at 102.4 MHz
+     - -6.02 dB
+   * - rejection from 108.8 to 204.8 MHz
+     - 11.8 dB
+   * - rejection from 124.8 to 204.8 MHz
+     - 54.2 dB
+
+Components above 124.8 MHz fold onto 0 to 80 MHz after the decimation and are
+rejected by at least 54 dB. The outer 16 MHz on each side of a 192 MHz block lie
+in the transition band.
+
+**OFDM sets.** Set A and set B are lowpass filters for the OFDM block. Each is a
+least-squares fit over a dense frequency grid to unit gain in the passband and
+zero from the stopband edge to 102.4 MHz, with the stopband weighted ten times
+the passband. The taps are normalized to a DC gain of one and rounded to Q1.15,
+and a[15] takes the rounding residue, so the 16 taps sum to exactly 2^14. Set A
+passes the band that the halfband leaves flat, 80 MHz on each side of the
+centre. Set B has both edges 8 MHz lower. Both have the zero at 102.4 MHz that
+every 32-tap symmetric filter has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - set A
+     - set B
+   * - passband edge
+     - 80 MHz
+     - 72 MHz
+   * - stopband edge
+     - 96 MHz
+     - 88 MHz
+   * - passband ripple
+     - 0.215 dB
+     - 0.419 dB
+   * - stopband rejection
+     - 49.7 dB
+     - 47.1 dB
+   * - gain at 96 MHz
+     - -49.7 dB
+     - -64.2 dB
+   * - largest tap
+     - 20278
+     - 19513
+
+Set A, a[0] to a[15]: -45, 116, -191, 236, -210, 79, 171, -518, 898, -1203,
+1292, -1002, 143, 1605, -5265, 20278.
+
+Set B, a[0] to a[15]: -84, 5, 132, -243, 208, 38, -424, 727, -666, 65, 971,
+-1996, 2294, -1017, -3139, 19513.
+
+**SC-QAM set.** The SC-QAM set is a symmetric 64-tap least-squares lowpass for a
+6 MHz Annex B channel at 204.8 Msps. The passband reaches 3.0 MHz, which holds a
+channel of 5.36 Msym/s with a roll-off of 0.12. The stopband starts at 9.8 MHz,
+because components above it fold into the passband after the decimation by 16
+to 12.8 Msps, and it is weighted 100 times the passband. The taps are
+normalized to a DC gain of one and rounded to Q1.15, and g[31] and g[32] take
+the rounding residue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ripple from 0 to 3 MHz
+     - 0.234 dB
+   * - gain at 6.4 MHz
+     - -6.8 dB
+   * - rejection from 9.8 to 102.4 MHz
+     - 38.1 dB
+   * - largest tap
+     - 1996
+
+g[0] to g[31], with g[63 - k] = g[k]: -24, -40, -58, -80, -103, -127, -151,
+-172, -188, -198, -199, -189, -165, -126, -71, 2, 93, 202, 327, 467, 619, 781,
+948, 1117, 1283, 1441, 1586, 1715, 1824, 1908, 1966, 1996.
+
+**Test vectors.** The workload and restart vectors load these three sets, with
+every SC-QAM tap moved by up to 3 so that all 64 taps differ. A symmetric set
+would hide a tap that is applied in reverse order. The limits vectors load set A
+scaled by 1.5 as set A, set A scaled by -1.5 with a[15] = -32768 as set B, and
+the SC-QAM set scaled by 2 with g[0] = -32768 and g[63] = 32767, so that every
+stage saturates at both ends.
