@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+.DEFAULT_GOAL := all
+
+# design files from design.json, else every file in rtl/
+DESIGN_JSON := design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); v = d$(1); print(" ".join(map(str, v)) if isinstance(v, list) else ("" if v is None else v))')
+RTL_FILES := $(call design,["files"])
+RTL_INCLUDES := $(call design,.get("inc") or [])
+RTL_DEFINES := $(call design,.get("defines") or [])
+BENCH_TOP := $(call design,["bench"]["top"])
+BENCH_FILES := $(call design,["bench"]["files"])
+BENCH_INCLUDES := $(call design,["bench"].get("inc") or [])
+BENCH_DEFINES := $(call design,["bench"].get("defines") or [])
+BENCH_TIMESCALE := $(call design,["bench"].get("timescale") or "")
+PERIOD_NS := $(call design,["clocks"][0]["period_ns"])
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+BENCH_TOP := chz_tb
+BENCH_FILES := tb/chz_tb.sv
+PERIOD_NS := 1
+endif
+SIM_MODELS := $(sort $(wildcard sim/*.sv))
+
+# the RTL's default size unless make is given another
+LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/chz.sv)
+FUNC_SDC := constraints/chz_func.sdc
+SHIFT_SDC := constraints/chz_shift.sdc
+KIT := build/kit
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/chz.v
+SYNTH_SDC := $(SYNTH_DIR)/chz.sdc
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all synth counts bench equiv signoff-early check clean FORCE
+FORCE:
+
+all: synth place
+
+# run-time copies of the kit's slow-corner Liberty
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(vt)VT_SS_nldm_220122 \
+		OA_$(vt)VT_SS_nldm_211120 SIMPLE_$(vt)VT_SS_nldm_211120 SEQ_$(vt)VT_SS_nldm_220123,$(KIT)/asap7sc7p5t_$(group).lib)) \
+	$(KIT)/fakeram7_128x64.lib $(KIT)/fakeram7_64x256.lib
+
+$(KIT)/%.lib: $(ASAP7_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT)/%.lib: $(ASAP7_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# a stage depends on a hash of its inputs, so it is redone only when their content changes
+# $(call stamp,files,words)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),lanes=$(LANES) $(SYNTH_VERSION) $(FLOW_HOME))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha | $(KIT_LIBS)
+	$(call SYNTHESIZE,$(SYNTH_DIR),$(LANES))
+	@cat $(SYNTH_DIR)/reports/summary.txt
+
+$(SYNTH_SDC): $(SYNTH_NETLIST) ;
+
+# the flow names the netlist by its absolute path
+$(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST) ;
+
+# cell counts for choosing LANES
+COUNT_LANES := 10 12 14
+
+counts: $(foreach lanes,$(COUNT_LANES),$(SYNTH_DIR)/lanes$(lanes)/chz.v)
+	@printf '%-6s %8s %8s %7s %10s %10s %10s\n' lanes cells logic flops cells_um2 macros_um2 slack_ps
+	@for lanes in $(COUNT_LANES); do \
+		awk -v lanes=$$lanes '{ value[$$1] = $$2 } END { printf "%-6s %8s %8s %7s %10s %10s %10s\n", lanes, \
+			value["cells"], value["logic_cells"], value["flops"], value["cell_area_um2"], value["macro_area_um2"], value["worst_slack_ps"] }' \
+			$(SYNTH_DIR)/lanes$$lanes/reports/summary.txt; \
+	done
+
+$(SYNTH_DIR)/lanes%/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),lanes=$* $(SYNTH_VERSION) $(FLOW_HOME))
+
+$(SYNTH_DIR)/lanes%/chz.v: $(SYNTH_DIR)/lanes%/inputs.sha | $(KIT_LIBS)
+	$(call SYNTHESIZE,$(SYNTH_DIR)/lanes$*,$*)
+
+# testbench, one run for each entry of the bench's plusargs
+BENCH_SOURCES = $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+
+build/bench/files.f: FORCE
+	@mkdir -p $(@D)
+	@{ $(foreach folder,$(RTL_INCLUDES) $(BENCH_INCLUDES),echo +incdir+$(folder);) \
+	   $(foreach define,$(RTL_DEFINES) $(BENCH_DEFINES),echo +define+$(define);) \
+	   $(if $(BENCH_TIMESCALE),echo --timescale $(BENCH_TIMESCALE);) \
+	   printf '%s\n' $(BENCH_SOURCES) | awk '!seen[$$0]++'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+bench: build/bench/files.f
+	@python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > build/bench/plusargs.txt
+	@runs=0; failed=0; \
+	while IFS= read -r plusargs; do \
+		runs=$$((runs + 1)); log=build/bench/run$$runs.log; \
+		$(call SIMULATE,build/bench/files.f,$$plusargs +period_ns=$(PERIOD_NS)) > $$log 2>&1; code=$$?; \
+		if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "pass  $$plusargs"; \
+		else \
+			echo "FAIL  $$plusargs (exit $$code, $$log)"; failed=$$((failed + 1)); \
+		fi; \
+	done < build/bench/plusargs.txt; \
+	echo "$$runs runs, $$failed failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# equivalence with the RTL, by default of the placed netlist as in CI
+EQUIV_NETLIST ?= build/placed/chz.v
+
+build/placed/chz.v: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(call PNR_NETLIST,$<,$@)
+
+EQUIV_DIR := build/equiv
+EQUIV_LIBS = $(KIT_LIBS)
+
+equiv: $(EQUIV_NETLIST) | $(KIT_LIBS)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in/ref.v,$(LANES))
+	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --libs "$(EQUIV_LIBS)" --folder $(EQUIV_DIR)
+	$(call EQUIV_CHECK,$(EQUIV_DIR))
+
+# sign-off: constraints on the placed design, as in CI, and the checks that CI runs on every landing
+EARLY_INPUT ?= $(FLOW_RESULTS)/3_place.odb.def
+
+$(FLOW_RESULTS)/3_place.odb.def: $(FLOW_RESULTS)/3_place.odb
+
+signoff-early: $(EARLY_INPUT)
+	signoff run signoff/chz.toml --early $(EARLY_INPUT)
+
+check: signoff-early place-check equiv
+	signoff run signoff/chz.toml --only lock,design,bench
+
+# build/ may be a link to a cache folder, so empty it rather than remove it
+clean:
+	@if [ -d build ]; then find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +; fi

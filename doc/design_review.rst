@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and who worked concrete cases through it. A
+second review of the plan and the requirements followed, with cases found by
+reading alone. Each finding below has its failing case, its severity, the fix
+that is now in the specification, and the test or run that covers it. The state
+column gives the outcome of that test or run at the commit that the README
+names.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-1
+     - Six banks, a batch of outputs 100 to 105: output 100 (layout L1, word
+       34) and output 105 (layout L0, word 37) both read bank 1 in every cycle.
+       A swap split at output 44 moves the grid onto even starts.
+     - serious
+     - Fixed slots of B outputs starting at 31, so every slot starts on an odd
+       output at B = 6. A split batch keeps its slot's pair assignment.
+     - model bank assertion over all slots, with splits at odd and even
+       outputs; bench runs ``swap_odd`` and ``swap_even``
+     - STATE_DR1
+   * - DR-2
+     - Two SC-QAM channels read in alternate cycles need two different taps
+       at once after the fourth cycle, and two store words at each 16-tap
+       boundary.
+     - serious
+     - Both channels read in the same cycle and cover the same output indices.
+       Channel c lies in bank (q + c) mod 6.
+     - model assertion that one coefficient serves every busy lane; bench run
+       ``workload`` bit-exact with both channels
+     - STATE_DR2
+   * - DR-3
+     - A store word holds 16 taps, and one read at the start of an SC-QAM batch
+       leaves taps 16 to 63 wrong.
+     - minor
+     - The store is read once every 16 taps and the word held between reads.
+     - ``workload`` vectors, whose 64 SC-QAM taps all differ
+     - STATE_DR3
+   * - DR-4
+     - The sizing rule can select 14 lanes, where an L1 offset of 3 makes
+       outputs 2m+2 and 2m+7 read one bank in every cycle.
+     - serious
+     - L1 offset ceil(B/2). The model, the RTL and the floorplan script support
+       10, 12 and 14 lanes, and the first synthesis decides.
+     - cell counts at 10, 12 and 14 lanes in the run table; model schedule
+       checks at all three
+     - STATE_DR4
+   * - DR-5
+     - A synchronous reset during idle input leaves gated registers (phases,
+       configuration) at their old values, so SC-QAM outputs after the reset
+       differ from the model.
+     - serious
+     - The synchronized reset forces every clock gate open.
+     - bench run ``reset_dsp`` against the model restarted at the reset;
+       gate-level runs from random starts
+     - STATE_DR5
+   * - DR-6
+     - The swap compare had no armed or done state: the count wraps after
+       10.5 s and the old set returns, a count of 0 after reset swaps at once,
+       and software can overwrite the old set before its last batch has read
+       it.
+     - serious
+     - Arm bit written last and cleared by reset, a single firing compared as a
+       signed difference, a done bit, and refused writes until done.
+     - bench runs ``swap_odd``, ``swap_even`` and ``swap_past_twice``
+     - STATE_DR6
+   * - DR-7
+     - ``rst_dsp_n`` clears the read-return register while the acknowledge is
+       in the synchronizer, so ``cfg_rdata`` changes at an unrelated time.
+     - minor
+     - The read-return register has no reset and changes only while the
+       acknowledge is low.
+     - bench run ``reset_read``
+     - STATE_DR7
+   * - DR-8
+     - A chain stitched by location can end on the first stage of a
+       synchronizer, which then fails the crossing check.
+     - minor
+     - Reset and handshake synchronizer flops are kept out of the chains.
+     - sign-off crossing check in both modes; the floorplan and scan check
+     - STATE_DR8
+   * - DR-9
+     - A 40-bit register at one bit a row needs 40 rows, more than a lane strip
+       of 34 rows at 12 lanes.
+     - serious
+     - Slice columns hold two bits a row, so a 40-bit register takes 20 rows.
+     - slice report on the routed database
+     - STATE_DR9
+   * - DR-10
+     - The east-west widths added up to 175 um against a 170 um core.
+     - minor
+     - The floorplan script derives every width from the measured areas.
+     - first placement, with its picture and congestion map
+     - STATE_DR10
+   * - DR-11
+     - The crossing over the second bank column was put on the vertical
+       layers M5 and M7.
+     - minor
+     - The crossing uses M6, with the M6 straps over the columns no denser
+       than 5.4 um pitch.
+     - global route overflow and M6 congestion over the bank columns
+     - STATE_DR11
+   * - DR-12
+     - A 40-bit ripple accumulator takes about 1.4 ns at the slow corner.
+     - minor
+     - Parallel-prefix adder in the accumulate loop.
+     - placed timing at the slow corner on the accumulate loop
+     - STATE_DR12
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SR-1
+     - A reset asserted asynchronously just before a ``clk_cfg`` edge clears
+       some address flops of a write in flight but not its request, so a wrong
+       register is written. Reset assertion into clock-gate enables can also
+       clip a clock pulse.
+     - serious
+     - Each reset passes through two flip-flops without asynchronous reset,
+       and every synchronous reset and clock-gate override comes from the
+       second one, so both edges are timed.
+     - reset synchronizer structure in the crossing check; timing of the
+       reset paths; bench runs ``reset_cfg`` and ``reset_dsp``
+     - STATE_SR1
+   * - SR-2
+     - The sample input had only an average rate. A legal-looking burst of 64
+       samples in 64 cycles needs 96 rotations at three channels where the
+       rotator can start 64.
+     - serious
+     - The specification bounds the input: never two samples in consecutive
+       cycles, and at most 512 in any 1,250 cycles. Queues and rings are sized
+       from it.
+     - model schedule checks with the burst pattern; bench run ``limits``
+     - STATE_SR2
+   * - SR-3
+     - Nothing cleared the done bit, so after a second arm software reads done
+       at once and overwrites the set in use.
+     - serious
+     - Arming clears done in the same cycle, and writes to the count, the arm
+       bit and both OFDM sets are refused from arming until done.
+     - bench run ``swap_past_twice``
+     - STATE_SR3
+   * - SR-4
+     - After ``rst_dsp_n`` the active set and the store contents were
+       undefined, and outputs resumed before software could reload the
+       coefficients.
+     - serious
+     - Reset selects set A and leaves the store as it is. Each path has an
+       enable, cleared by reset, without which its outputs are not sent.
+     - bench runs ``enables`` and ``reset_dsp``
+     - STATE_SR4

@@ -1,0 +1,56 @@
+export PLATFORM = asap7
+export DESIGN_NAME = chz
+export DESIGN_NICKNAME = chz
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/chz.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/chz_func.sdc
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+
+# libraries
+# LVT comes first, so flops, clock buffers and hold buffers are LVT.
+# DONT_USE_CELLS is given on make's command line, because the platform sets it after this file.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+include $(FLOORPLAN_DIR)/floorplan.mk
+export FLOORPLAN_REGIONS = $(FLOORPLAN_DIR)/floorplan.tcl
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M7
+
+# scan flops
+# reset and handshake synchronizers stay plain flops and stay out of the chains.
+export SYNCHRONIZER_PATTERNS = u_reset_dsp.* u_reset_cfg.* u_regs.request_sync.* u_regs.acknowledge_sync.*
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# macros and power grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOORPLAN_DIR)/slice.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.62
+
+# timing repair, in ps
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# port budgets count from the tree's arrival, so timing is repaired after the tree is built,
+# with the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

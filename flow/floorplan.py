@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.56
+ASPECT = 1.5
+CORE_MARGIN = 2.16
+ROW_STEP = 8
+MACRO_HALO = 1.08
+HOLD_BUFFERS = 5
+HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
+HOLD_DENSITY = 0.6
+TAP_DISTANCE = 25.0
+STORE_CHANNEL_MIN = 4.32
+BANK_CHANNEL_MIN = 4.32
+SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
+BANK_MASTER = "fakeram7_128x64"
+STORE_MASTER = "fakeram7_64x256"
+
+
+def read_lef(paths):
+    sizes = {}
+    inputs = {}
+    site = None
+    for path in paths:
+        name = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                name = (words[0], words[1])
+                inputs[words[1]] = 0
+            elif words[0] == "SIZE" and name:
+                size = (float(words[1]), float(words[3]))
+                if name[0] == "MACRO":
+                    sizes[name[1]] = size
+                elif name[1].startswith("asap7sc7p5t"):
+                    site = size
+            elif words[0] == "PIN" and name:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] == "INPUT":
+                inputs[name[1]] += 1
+                pin = None
+    if site is None:
+        sys.exit("floorplan: no core site in the LEF files")
+    return sizes, inputs, site
+
+
+def read_setting(config, name):
+    for line in Path(config).read_text().splitlines():
+        match = re.match(rf"^\s*(export\s+)?{name}\s*[:?]?=\s*(.*)$", line)
+        if match:
+            return match.group(2).split()
+    sys.exit(f"floorplan: {config} does not set {name}")
+
+
+def read_instances(netlist):
+    header = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\($")
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    instances = []
+    current = None
+    for line in Path(netlist).read_text().splitlines():
+        match = header.match(line)
+        if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+            current = (match.group(2).lstrip("\\"), match.group(1), [])
+            instances.append(current)
+        elif current is not None:
+            current[2].extend(net.strip() for _, net in connection.findall(line))
+            if line.strip().startswith(");"):
+                current = None
+    if not instances:
+        sys.exit(f"floorplan: no instances read from {netlist}")
+    return instances
+
+
+def unit_of(name):
+    first = name.split(".")[0]
+    if re.match(r"^\w+\[\d+\]$", first) and ".u_lane." in name:
+        return "lanes"
+    if first.startswith("u_") and "." in name:
+        return first
+    return None
+
+
+# synthesis names only registers and macros by their hierarchy, so every other cell joins
+# the unit of the nearest named cell, found through nets of low fanout.
+def attribute_units(instances, fanout_limit=32):
+    on_net = {}
+    for index, (_, _, nets) in enumerate(instances):
+        for net in nets:
+            on_net.setdefault(net, []).append(index)
+    units = [unit_of(name) for name, _, _ in instances]
+    frontier = [index for index, unit in enumerate(units) if unit]
+    while frontier:
+        reached = []
+        for index in frontier:
+            for net in instances[index][2]:
+                members = on_net[net]
+                if len(members) > fanout_limit:
+                    continue
+                for other in members:
+                    if units[other] is None:
+                        units[other] = units[index]
+                        reached.append(other)
+        frontier = reached
+    return [unit or "top" for unit in units]
+
+
+def scan_master(master, name, sync_patterns):
+    base, _, corner = master.partition("_ASAP7")
+    if base in SCAN_SWAP and not any(fnmatch.fnmatchcase(name, p) for p in sync_patterns):
+        return SCAN_SWAP[base] + "_ASAP7" + corner
+    return master
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--out", required=True, help="output folder")
+    args = parser.parse_args()
+
+    if args.lanes not in (10, 12, 14):
+        sys.exit(f"floorplan: LANES = {args.lanes}, not 10, 12 or 14")
+    banks = args.lanes // 2
+
+    sync_patterns = read_setting(args.config, "SYNCHRONIZER_PATTERNS")
+    sizes, inputs, (site_w, row_h) = read_lef(args.lef)
+    instances = read_instances(args.netlist)
+
+    # measured cell area after the scan swap
+    unit_area = {}
+    macros = []
+    ties = 0
+    lane_indexes = set()
+    units = attribute_units(instances)
+    for (name, master, _), unit in zip(instances, units):
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF size for {master} ({name})")
+        if master in (BANK_MASTER, STORE_MASTER):
+            macros.append((name, master))
+            continue
+        if master.startswith("TIE"):
+            ties += 1
+        width, height = sizes[scan_master(master, name, sync_patterns)]
+        unit_area[unit] = unit_area.get(unit, 0.0) + width * height
+        match = re.match(r"^\w+\[(\d+)\]\.u_lane\.", name)
+        if match:
+            lane_indexes.add(int(match.group(1)))
+    bank_count = sum(1 for _, m in macros if m == BANK_MASTER)
+    store_count = sum(1 for _, m in macros if m == STORE_MASTER)
+    if bank_count != banks or store_count != 1:
+        sys.exit(f"floorplan: {bank_count} banks and {store_count} stores, expected {banks} and 1")
+    if lane_indexes and lane_indexes != set(range(args.lanes)):
+        sys.exit(f"floorplan: the netlist has lanes {sorted(lane_indexes)}, LANES = {args.lanes}")
+
+    bank_w, bank_h = sizes[BANK_MASTER]
+    store_w, store_h = sizes[STORE_MASTER]
+
+    # room in front of each macro's pins for about five hold buffers an input
+    buffer_area = sizes[HOLD_BUFFER][0] * sizes[HOLD_BUFFER][1]
+    hold_room = {}
+    for master, height in ((BANK_MASTER, bank_h), (STORE_MASTER, store_h)):
+        width = inputs[master] * HOLD_BUFFERS * buffer_area / HOLD_DENSITY / height
+        hold_room[master] = math.ceil(width / (4 * site_w)) * 4 * site_w
+    cell_area = sum(unit_area.values())
+    macro_area = bank_count * bank_w * bank_h + store_w * store_h
+    tap_w, tap_h = sizes.get("TAPCELL_ASAP7_75t_L", (0.108, 0.27))
+
+    # core from utilization, with end caps on each row piece and taps in a checkerboard
+    # over every second row
+    core_area = (cell_area + macro_area) / UTILIZATION
+    for _ in range(4):
+        width = math.sqrt(core_area * ASPECT)
+        rows = round(core_area / width / row_h)
+        macro_rows = (bank_count * bank_h + store_h) / row_h
+        taps = 2 * rows + macro_rows + rows * width / (4 * TAP_DISTANCE)
+        core_area = (cell_area + taps * tap_w * tap_h + macro_area) / UTILIZATION
+    # eight rows (2.16 um) is the least step on both the row grid and the M4 tracks, so
+    # macros flush with the core's edges keep their pins on track.
+    rows = ROW_STEP * round(math.sqrt(core_area / ASPECT) / row_h / ROW_STEP)
+    core_h = round(rows * row_h, 4)
+    core_w = snap(core_area / core_h, site_w)
+    taps = round(2 * rows + macro_rows + rows * core_w / (4 * TAP_DISTANCE))
+    tap_area = taps * tap_w * tap_h
+    utilization = (cell_area + tap_area + macro_area) / (core_w * core_h)
+
+    # band widths from the units' areas at one density
+    free_area = core_w * core_h - macro_area
+    density = (cell_area + tap_area) / free_area
+    per_height = lambda area: area / density / core_h
+    lanes_area = unit_area.get("lanes", 0.0)
+    west_area = sum(unit_area.get(u, 0.0) for u in ("u_hbd", "u_rot", "u_cst"))
+    spine_area = sum(unit_area.get(u, 0.0) for u in ("u_xbar", "u_sched"))
+    east_area = unit_area.get("u_fmt", 0.0)
+    column_area = unit_area.get("u_sbuf", 0.0) / 2
+    first_column_banks = math.ceil(banks / 2)
+    widths = {
+        "west": max(store_w + MACRO_HALO + hold_room[STORE_MASTER] + STORE_CHANNEL_MIN,
+                    per_height(west_area) + store_w * store_h / core_h),
+        "column0": max(bank_w + 2 * MACRO_HALO + hold_room[BANK_MASTER] + BANK_CHANNEL_MIN,
+                       per_height(column_area) + first_column_banks * bank_w * bank_h / core_h),
+        "column1": max(bank_w + 2 * MACRO_HALO + hold_room[BANK_MASTER] + BANK_CHANNEL_MIN,
+                       per_height(column_area) + (banks - first_column_banks) * bank_w * bank_h / core_h),
+        "spine": per_height(spine_area),
+        "lanes": per_height(lanes_area),
+        "east": per_height(east_area),
+    }
+
+    # the logic bands share what the macro bands leave. the register port, resets and glue
+    # spread over every band, and a macro column wider than its own logic needs takes some
+    # of its neighbours'.
+    fixed = ("west", "column0", "column1")
+    stretch = (core_w - sum(widths[b] for b in fixed)) / sum(widths[b] for b in widths if b not in fixed)
+    if stretch < 0.8:
+        sys.exit(f"floorplan: the macro bands leave the logic bands {100 * stretch:.0f}% of their area")
+    for band in widths:
+        if band not in fixed:
+            widths[band] *= stretch
+
+    core_lx = core_ly = CORE_MARGIN
+    bands = {}
+    x = core_lx
+    for band in ("west", "column0", "column1", "spine", "lanes", "east"):
+        right = core_lx + core_w if band == "east" else snap(x + widths[band], site_w)
+        bands[band] = [round(x, 4), round(right, 4)]
+        x = right
+    core_ux = round(core_lx + core_w, 4)
+    core_uy = round(core_ly + core_h, 4)
+    die = [0.0, 0.0, round(core_ux + CORE_MARGIN, 4), round(core_uy + CORE_MARGIN, 4)]
+
+    # lane strips from the north
+    strip_rows = rows // args.lanes
+    spare = rows - strip_rows * args.lanes
+    strips = []
+    top = core_ly + (rows - spare // 2) * row_h
+    for lane in range(args.lanes):
+        strips.append([round(top - (lane + 1) * strip_rows * row_h, 4), round(top - lane * strip_rows * row_h, 4)])
+
+    # pin plan: edge, range along it in um, ports
+    store_top = core_ly + store_h + MACRO_HALO
+    lane_lx = bands["lanes"][0]
+    north_low = bands["column0"][0]
+    pins = {
+        "sample_input": {"edge": "left", "range": [round(store_top + 2.0, 3), round(core_uy - 2.0, 3)],
+                         "ports": ["smp_in_valid", "smp_in_data"]},
+        "ofdm_output": {"edge": "right", "range": [round((core_ly + core_uy) / 2 + 2.0, 3), round(core_uy - 2.0, 3)],
+                        "ports": ["ofdm_out_valid", "ofdm_out_data"]},
+        "scqam_output": {"edge": "right", "range": [round(core_ly + 2.0, 3), round((core_ly + core_uy) / 2 - 2.0, 3)],
+                         "ports": ["scq_out_valid", "scq_out_tag", "scq_out_data"]},
+        "clocks": {"edge": "top", "range": [round(lane_lx - 2.0, 3), round(lane_lx + 2.0, 3)],
+                   "ports": ["clk_dsp", "clk_cfg"]},
+        "register_port": {"edge": "top", "range": [round(north_low, 3), round(lane_lx - 3.0, 3)],
+                          "ports": ["rst_dsp_n", "rst_cfg_n", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata",
+                                    "cfg_ack", "cfg_rdata"]},
+        "scan": {"edge": "bottom", "range": [round(bands["west"][1] + 2.0, 3), round(core_ux - 2.0, 3)],
+                 "ports": ["scan_en", "scan_mode", "scan_in", "scan_out"]},
+    }
+
+    plan = {
+        "lanes": args.lanes,
+        "banks": banks,
+        "site_width": site_w,
+        "row_height": row_h,
+        "die": die,
+        "core": [core_lx, core_ly, core_ux, core_uy],
+        "rows": rows,
+        "cell_area": round(cell_area, 3),
+        "tap_area_estimate": round(tap_area, 3),
+        "macro_area": round(macro_area, 3),
+        "utilization_estimate": round(utilization, 4),
+        "unit_area": {u: round(a, 3) for u, a in sorted(unit_area.items())},
+        "tie_cells": ties,
+        "bands": bands,
+        "macro_halo": MACRO_HALO,
+        "hold_room": {master: round(width, 4) for master, width in hold_room.items()},
+        "first_column_banks": first_column_banks,
+        "strips": strips,
+        "strip_rows": strip_rows,
+        "pins": pins,
+        "pin_layers": {"left": ["M4", "M6"], "right": ["M4", "M6"], "top": ["M5", "M7"], "bottom": ["M5", "M7"]},
+    }
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
+
+    with open(out / "floorplan.mk", "w") as make:
+        make.write(f"export DIE_AREA = {' '.join(f'{v:g}' for v in die)}\n")
+        make.write(f"export CORE_AREA = {core_lx:g} {core_ly:g} {core_ux:g} {core_uy:g}\n")
+        make.write(f"export MACRO_ROWS_HALO_X = {MACRO_HALO:g}\n")
+        make.write(f"export MACRO_ROWS_HALO_Y = {MACRO_HALO:g}\n")
+
+    with open(out / "floorplan.tcl", "w") as tcl:
+        values = {
+            "lanes": args.lanes, "banks": banks, "core_lx": core_lx, "core_ly": core_ly,
+            "core_ux": core_ux, "core_uy": core_uy, "halo": MACRO_HALO,
+            "hold_room_bank": round(hold_room[BANK_MASTER], 4), "hold_room_store": round(hold_room[STORE_MASTER], 4),
+            "first_column_banks": first_column_banks,
+        }
+        for band, (left, right) in bands.items():
+            values[f"{band}_lx"] = left
+            values[f"{band}_ux"] = right
+        for group, pin in pins.items():
+            values[f"pins_{group}"] = f"{pin['edge']}:{pin['range'][0]:g}-{pin['range'][1]:g}"
+        for key, value in values.items():
+            tcl.write(f"set ::floorplan({key}) {value}\n")
+
+    print(f"floorplan: LANES {args.lanes}, cells {cell_area:.1f} um2 after scan, taps {tap_area:.1f}, "
+          f"macros {macro_area:.1f}")
+    print(f"floorplan: core {core_w:.3f} x {core_h:.3f} um ({rows} rows), ratio {core_w / core_h:.3f}, "
+          f"utilization {100 * utilization:.2f}%, logic bands at {100 * stretch:.0f}% of their area")
+    for band, (left, right) in bands.items():
+        print(f"floorplan: {band:8s} {left:8.3f} to {right:8.3f} um, {right - left:7.3f} wide")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,67 @@
+source $::env(FLOORPLAN_REGIONS)
+
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+
+# eight rows is the least step on both the row grid and the M4 tracks, so the macros'
+# pins stay on track.
+set macro_step [expr {8 * [ord::dbu_to_microns [$site getHeight]]}]
+set halo $::floorplan(halo)
+
+proc snap {value origin pitch} {
+  return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+
+proc macros_of {master} {
+  return [lmap cell [get_cells -hierarchical -filter "ref_name == $master"] {sta::sta_to_db_inst $cell}]
+}
+
+# hold buffers for the macro inputs go in front of the pins, so keep a strip there free
+# of the first placement. a soft blockage leaves it open to repair and the clock tree.
+proc keep_hold_room {inst width} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set left [expr {[$box xMax] + [ord::microns_to_dbu $::floorplan(halo)]}]
+  set right [expr {$left + [ord::microns_to_dbu $width]}]
+  set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+  $blockage setSoft
+}
+
+# coefficient store in the south-west corner, pins facing east
+set store [macros_of fakeram7_64x256]
+if {[llength $store] != 1} {
+  utl::error FLW 901 "expected one coefficient store, found [llength $store]"
+}
+place_macro -macro_name [$store getName] -location [list $::floorplan(core_lx) $::floorplan(core_ly)] -orientation MY
+keep_hold_room $store $::floorplan(hold_room_store)
+
+# banks in two columns, the first column from bank 0 at the north
+set banks {}
+foreach name [lsort -dictionary [lmap inst [macros_of fakeram7_128x64] {$inst getName}]] {
+  lappend banks [$block findInst $name]
+}
+if {[llength $banks] != $::floorplan(banks)} {
+  utl::error FLW 902 "expected $::floorplan(banks) banks, found [llength $banks]"
+}
+set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
+set columns [list \
+  [list $::floorplan(column0_lx) [lrange $banks 0 [expr {$::floorplan(first_column_banks) - 1}]]] \
+  [list $::floorplan(column1_lx) [lrange $banks $::floorplan(first_column_banks) end]]]
+
+foreach column $columns {
+  lassign $column column_lx members
+  set x [snap [expr {$column_lx + $halo}] $::floorplan(core_lx) $site_width]
+  set pitch [expr {($::floorplan(core_uy) - $::floorplan(core_ly) - $bank_height) / ([llength $members] - 1)}]
+  set index 0
+  foreach bank $members {
+    set y [snap [expr {$::floorplan(core_uy) - $bank_height - $index * $pitch}] $::floorplan(core_ly) $macro_step]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation MY
+    keep_hold_room $bank $::floorplan(hold_room_bank)
+    incr index
+  }
+}
+
+foreach inst [concat $store $banks] {
+  $inst setPlacementStatus FIRM
+}
