@@ -1,0 +1,29 @@
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+POPPY := poppy
+EQCHECK := eqcheck
+
+# synthesis: $(call SYNTHESIZE,folder,lanes or empty for the default)
+SYNTH_THREADS := 8
+SYNTH_VERSION = $(shell $(GATESYN) --version)
+SYNTHESIZE = $(GATESYN) tools/synth.tcl out $(1) lanes "$(2)" kit $(KIT) sdc $(FUNC_SDC) \
+	threads $(SYNTH_THREADS) include "$(RTL_INCLUDES)" defines "$(RTL_DEFINES)" files "$(RTL_FILES)" \
+	> $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
+
+# place and route: the flow's make call runs OpenROAD's commands on laypnr
+PNR_ENV = OPENROAD_EXE=$(or $(LAYPNR),laypnr-not-found)
+
+# netlist of a database: $(call PNR_NETLIST,database,netlist)
+PNR_NETLIST = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && $(LAYPNR) -exit $(2).tcl
+
+# testbench: $(call SIMULATE,file list,plusargs)
+BENCH_SEED := 1
+SIMULATE = $(POPPY) sim -f $(1) --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 4 --cache build/bench/cache $(2)
+
+# equivalence: reference from the RTL, then the job in its own real folder
+# $(call EQUIV_REFERENCE,reference file,lanes or empty)
+EQUIV_REFERENCE = $(GATESYN) ref --top chz $(if $(2),-G LANES=$(2)) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	--remove-port scan_out $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -D ,$(RTL_DEFINES)) \
+	--findings $(1).findings -o $(1) $(RTL_FILES)
+EQUIV_JOB = python3 tools/eqcheck/job.py
+EQUIV_CHECK = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml
