@@ -184,7 +184,7 @@ def make_case(name, case, lanes, folder):
 
 def main():
     parser = argparse.ArgumentParser(description="write the test vectors of the channelizer")
-    parser.add_argument("--lanes", type=int, choices=(10, 12, 14), default=12)
+    parser.add_argument("--lanes", type=int, choices=(10, 12, 14), default=14)
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
     args = parser.parse_args()
 

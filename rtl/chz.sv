@@ -1,5 +1,5 @@
 module chz #(
-  parameter int LANES = 12
+  parameter int LANES = 14
 ) (
   input  logic clk_dsp,
   input  logic clk_cfg,
