@@ -28,7 +28,8 @@ Ports
      - 1
      - in
      - ``clk_dsp``
-     - sample present; no back-pressure
+     - sample present; no back-pressure; never high in two consecutive
+       cycles, and at most 512 times in any 1,250 consecutive cycles
    * - east
      - ``ofdm_out_data``
      - 32
