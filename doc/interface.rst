@@ -146,7 +146,8 @@ Ports
      - scan chain outputs
 
 Every output comes from a register. In functional mode ``scan_en`` and
-``scan_mode`` are low.
+``scan_mode`` are low. Each ``scan_out`` bit shows the last flip-flop of its
+chain, which has no reset, so it has no defined value outside test mode.
 
 Register port
 -------------
