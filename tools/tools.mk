@@ -13,6 +13,10 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl out $(1) lanes "$(2)" kit $(KIT) sdc $(F
 # place and route: the flow's make call runs OpenROAD's commands on laypnr
 PNR_ENV = OPENROAD_EXE=$(or $(LAYPNR),laypnr-not-found)
 
+# timing repair on the routed database pads only the ends that miss hold, not every end
+# near the margin
+PNR_ECO_REPAIR_ARGS := -hold_missed_only
+
 # netlist of a database: $(call PNR_NETLIST,database,netlist)
 PNR_NETLIST = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && $(LAYPNR) -exit $(2).tcl
 
@@ -27,3 +31,10 @@ EQUIV_REFERENCE = $(GATESYN) ref --top chz $(if $(2),-G LANES=$(2)) $(addprefix 
 	--findings $(1).findings -o $(1) $(RTL_FILES)
 EQUIV_JOB = python3 tools/eqcheck/job.py
 EQUIV_CHECK = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml
+
+# a script of OpenROAD commands on a saved database: $(call PNR_SCRIPT,script)
+PNR_SCRIPT = $(or $(LAYPNR),laypnr) -exit -no_init -threads 4 $(1)
+
+# commands that the steps run, for .ci/run to look for
+ci-commands:
+	@echo $(GATESYN) $(EQCHECK) $(firstword $(call PNR_SCRIPT))
