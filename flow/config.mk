@@ -51,6 +51,26 @@ export HOLD_SLACK_MARGIN = 10
 
 # clock tree
 # port budgets count from the tree's arrival, so timing is repaired after the tree is built,
-# with the constraints read again.
+# with the constraints read again. SDC_FILE is gone by then, so the hook reads them from a
+# variable of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export TIMING_SDC_FILE = $(PROJECT_DIR)/constraints/chz_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/chz_shift.sdc
+
+# the whole tree is built of one strong buffer, which keeps it to few levels and its
+# insertion delay short at the slow corner
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+# the hook repairs antennas, so the flow's own loop after routing stays off
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

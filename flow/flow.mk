@@ -7,7 +7,8 @@ FLOW_SDC := constraints/chz_func.sdc
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS := $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(FLOW_KIT)/lef/fakeram7_128x64.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef
-FLOW_FLOORPLAN_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_swap.tcl macros.tcl pdn.tcl)
+FLOW_FLOORPLAN_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_swap.tcl macros.tcl pdn.tcl) \
+  $(FLOW_WORK)/settings.sha
 FLOW_PLACE_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl)
 LANES ?= 12
 FLOW_CORES ?= 8
@@ -19,6 +20,10 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR_ENV)
+
+# the dont-use list is given on make's command line, so a change to it redoes the floorplan
+$(FLOW_WORK)/settings.sha: FORCE
+	$(call stamp,/dev/null,$(FLOW_DONT_USE))
 
 # floorplan regions from the netlist
 $(FLOW_PLAN)/floorplan.mk $(FLOW_PLAN)/floorplan.tcl $(FLOW_PLAN)/floorplan.json &: \
@@ -69,3 +74,151 @@ place-check: $(FLOW_RESULTS)/3_place.odb
 	  --floorplan $(FLOW_PLAN)/floorplan.json $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --start-def $(FLOW_RESULTS)/2_floorplan.odb.def --placed-def $(FLOW_RESULTS)/3_place.odb.def
 	python3 $(FLOW_ROOT)/flow/slice_report.py --sites $(FLOW_PLAN)/slice.csv --def $(FLOW_RESULTS)/3_place.odb.def
+
+# later stages are redone only when the content of their inputs changes, which a hash
+# file beside each database records
+FLOW_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) \
+  $(addprefix $(FLOW_ROOT)/flow/,config.mk cts_prepare.tcl cts.tcl)
+FLOW_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+  $(addprefix $(FLOW_ROOT)/flow/,config.mk global_route.tcl)
+FLOW_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+  $(addprefix $(FLOW_ROOT)/flow/,config.mk fill.tcl antennas.tcl)
+FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SDC) \
+  $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl antennas.tcl) $(ECO_SPEF_FILES)
+FLOW_FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+  $(addprefix $(FLOW_ROOT)/flow/,config.mk final_report.tcl)
+
+# figures of a stage in both modes: $(call FLOW_FIGURES,stage,spef or empty)
+FLOW_FIGURES = $(foreach mode,func shift,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl \
+  RUN_LOG_NAME_STEM=figures_$(1)_$(mode) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SPEF=$(2) > /dev/null &&) \
+  cat $(FLOW_REPORTS)/figures_$(1)_func.txt $(FLOW_REPORTS)/figures_$(1)_shift.txt
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/chz/base
+
+$(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_place.odb ;
+
+# clock tree, with timing repaired in the hook
+$(FLOW_RESULTS)/4_cts.sha: $(FLOW_CTS_INPUTS) FORCE
+	$(call stamp,$(FLOW_CTS_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_RESULTS)/4_cts.sha
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+	$(call FLOW_FIGURES,4_cts)
+
+# global route, which stops on any overflow
+$(FLOW_RESULTS)/5_1_grt.sha: $(FLOW_GRT_INPUTS) FORCE
+	$(call stamp,$(FLOW_GRT_INPUTS))
+
+$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc &: $(FLOW_RESULTS)/5_1_grt.sha
+	$(FLOW_MAKE) do-5_1_grt
+	$(call FLOW_FIGURES,5_1_grt)
+
+# detailed route, with the rows filled first
+$(FLOW_RESULTS)/5_3_fillcell.sha: $(FLOW_ROUTE_INPUTS) FORCE
+	$(call stamp,$(FLOW_ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_3_fillcell.sha
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+
+# timing repair on the routed database, with parasitics extracted in the session or, with
+# ECO_SPEF_FILES, those of the last sign-off run (one file for each corner, in the order of
+# CORNERS)
+ECO_SPEF_FILES ?=
+
+$(FLOW_RESULTS)/5_4_eco.sha: $(FLOW_ECO_INPUTS) FORCE
+	$(call stamp,$(FLOW_ECO_INPUTS),$(PNR_ECO_REPAIR_ARGS))
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco.sha
+	rm -f $@
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF_FILES='$(abspath $(ECO_SPEF_FILES))' ECO_REPAIR_ARGS='$(PNR_ECO_REPAIR_ARGS)'
+	test -f $@
+
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $< $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+
+# extraction, final database, DEF and netlist, then the GDS merge
+$(FLOW_RESULTS)/6_final.sha: $(FLOW_FINISH_INPUTS) FORCE
+	$(call stamp,$(FLOW_FINISH_INPUTS))
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef &: \
+    $(FLOW_RESULTS)/6_final.sha
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call FLOW_FIGURES,6_final,$(FLOW_RESULTS)/6_final.spef)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+.PHONY: cts grt route eco finish gds
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+finish: $(FLOW_RESULTS)/6_final.def
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# figures of every stage again, in both modes
+.PHONY: figures
+figures: $(FLOW_RESULTS)/6_final.def
+	$(call FLOW_FIGURES,3_place)
+	$(call FLOW_FIGURES,4_cts)
+	$(call FLOW_FIGURES,5_1_grt)
+	$(call FLOW_FIGURES,6_final,$(FLOW_RESULTS)/6_final.spef)
+
+# hand-off views: GDS, abstract, timing models at the slow and fast corners, scan netlist
+# with its chain order, parasitics and constraints
+VIEWS := $(FLOW_ROOT)/build/views
+VIEW_FILES := $(addprefix $(VIEWS)/,chz.gds chz.lef chz_ss.lib chz_ff.lib chz.v chz_scan_chains.txt \
+  chz.spef chz_func.sdc chz_shift.sdc)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS)/chz.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/chz.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/chz_scan_chains.txt: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/scan_chains.txt $@
+
+$(VIEWS)/chz.spef: $(FLOW_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/chz_%.sdc: $(FLOW_ROOT)/constraints/chz_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# each timing model in a session with its own corner alone
+$(VIEWS)/chz_ss.lib $(VIEWS)/chz.lef &: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/views.tcl $(FLOW_SDC)
+	mkdir -p $(@D)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEWS_DIR=$(VIEWS)
+
+$(VIEWS)/chz_ff.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/views.tcl $(FLOW_SDC)
+	mkdir -p $(@D)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEWS_DIR=$(VIEWS)
+
+# insertion delay and skew of each clock at every sink, macros included, one corner a session
+.PHONY: clock-report
+clock-report: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+	$(foreach corner,slow fast,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(corner) CLOCK_CORNER=$(corner) CLOCK_REPORT=$(FLOW_REPORTS)/clocks_$(corner).txt > /dev/null &&) \
+	  cat $(FLOW_REPORTS)/clocks_slow.txt $(FLOW_REPORTS)/clocks_fast.txt
+
+# picture of the routed design
+$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
+	PICTURE_LEFS="$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_WORK)/layout.log 2>&1 \
+	  || { tail -n 20 $(FLOW_WORK)/layout.log; exit 1; }
+
+.PHONY: picture
+picture: $(FLOW_WORK)/layout.png
+
+# routed design to hand-off
+.PHONY: layout
+layout: gds views picture clock-report

@@ -1,0 +1,5 @@
+# M8 and M9 resistance
+# the platform gives the two supply layers none, which stops the drop analysis. the
+# values are those of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
