@@ -36,6 +36,7 @@ SYNTH_SDC := $(SYNTH_DIR)/chz.sdc
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all synth counts bench equiv signoff-early check clean FORCE
 FORCE:
@@ -155,3 +156,76 @@ check: signoff-early place-check equiv
 # build/ may be a link to a cache folder, so empty it rather than remove it
 clean:
 	@if [ -d build ]; then find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +; fi
+
+# own check of the placed design: legal placement, supply pins, and constraints that match
+# their objects and leave no endpoint untimed, in every mode
+CHECK_PLACED_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_PLACED_MODES ?= func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+
+.PHONY: check-placed check-placed-faults ci ci-function ci-commands
+
+check-placed: $(CHECK_PLACED_DATABASE) | $(KIT_LIBS)
+	CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_LIBERTY="$(KIT_LIBS)" CHECK_MODES="$(CHECK_PLACED_MODES)" \
+	  CHECK_FLOW_SDC=$(FLOW_SDC) CHECK_PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  CHECK_LOGS=$(FLOW_WORK)/logs/asap7/chz/base $(call PNR_SCRIPT,scripts/check_placed.tcl)
+
+# known faults, each of which the check must fail
+PLACED_FAULTS_DIR := build/faults/placed
+PLACED_FAULT_macro_outside_core := CHECK_PLACED_DATABASE=$(PLACED_FAULTS_DIR)/macro_outside_core.odb
+PLACED_FAULT_supply_pin_open := CHECK_PLACED_DATABASE=$(PLACED_FAULTS_DIR)/supply_pin_open.odb
+PLACED_FAULT_missing_pin := CHECK_PLACED_MODES="func=$(FUNC_SDC),tests/faults/missing_pin.sdc shift=$(SHIFT_SDC)"
+PLACED_FAULT_output_without_delay := \
+  CHECK_PLACED_MODES="func=$(FUNC_SDC),tests/faults/output_without_delay.sdc shift=$(SHIFT_SDC)"
+PLACED_FAULTS := macro_outside_core supply_pin_open missing_pin output_without_delay
+
+# a faulty copy of the placed database from an edit script of the same name
+$(PLACED_FAULTS_DIR)/%.odb: $(FLOW_RESULTS)/3_place.odb tests/faults/%.tcl
+	@mkdir -p $(@D)
+	FAULT_INPUT=$< FAULT_OUTPUT=$@ $(call PNR_SCRIPT,tests/faults/$*.tcl) > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+check-placed-faults: $(addprefix $(PLACED_FAULTS_DIR)/,macro_outside_core.odb supply_pin_open.odb) | $(KIT_LIBS)
+	@caught=0; \
+	$(foreach fault,$(PLACED_FAULTS), \
+	if $(MAKE) --no-print-directory check-placed $(PLACED_FAULT_$(fault)) > $(PLACED_FAULTS_DIR)/$(fault).log 2>&1; then \
+	  echo "$(fault): the check passed"; \
+	else \
+	  echo "$(fault): the check failed"; caught=$$((caught + 1)); \
+	  grep -E '^(FAIL|placed check)' $(PLACED_FAULTS_DIR)/$(fault).log | cut -c 1-240 | sed 's/^/  /'; \
+	fi;) \
+	echo "$$caught of $(words $(PLACED_FAULTS)) faults failed the check"; \
+	[ $$caught -eq $(words $(PLACED_FAULTS)) ]
+
+# continuous integration, on every landing
+CI_DIR := build/ci
+CI_CORES := 8
+CI_STEPS := ci-function place place-check check-placed equiv signoff-early
+CI_SUMMARY := ^SIGNOFF |Verdict|^placed check|^floorplan check|^slice report: (PASS|FAIL)|^Design area
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	@signoff run signoff/chz.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out build/signoff/ci-function > $(CI_DIR)/signoff-function.log 2>&1; \
+	status=$$?; cat $(CI_DIR)/signoff-function.log; \
+	[ $$status -eq 0 ] && grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)' $(CI_DIR)/signoff-function.log
+
+# each step after placement reads its database, so they stop with it
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+	  if [ $$placed -eq 0 ]; then \
+	    echo "FAIL $$step: not run, placement failed"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step FLOW_CORES=$(CI_CORES) SYNTH_THREADS=$(CI_CORES) \
+	      > $(CI_DIR)/$$step.log 2>&1 < /dev/null; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS $$step: $$(($$(date +%s) - start)) s, $$(grep -E '$(CI_SUMMARY)' $(CI_DIR)/$$step.log | tail -n 1 | cut -c 1-160)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$step: $$(($$(date +%s) - start)) s, log $(CI_DIR)/$$step.log"; \
+	    tail -n 20 $(CI_DIR)/$$step.log | cut -c 1-240 | sed 's/^/  /'; \
+	    if [ $$step = place ]; then placed=0; fi; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
