@@ -307,6 +307,320 @@ returns either the value from before the reset or the value after it.
 flight when it is asserted may or may not have taken effect in ``clk_dsp``, and
 is not acknowledged.
 
+Floorplan
+---------
+
+The block is one rectangle with its long side east to west, and data crosses it
+from west to east. The samples enter on the west edge, the history banks and the
+crossbar follow, the lane array fills the east half, and the outputs leave on
+the east edge. The register port and the clocks enter on the north edge and the
+scan ports on the south edge. ``flow/floorplan.py`` derives the outline, the
+bands, the macro columns, the lane strips and the pin ranges from ``LANES`` and
+the synthesized netlist, and writes them to ``floorplan.json`` beside the
+flow's results. Only the macros, the pins and the slice registers are fixed from
+these figures. Every other cell is placed by global placement.
+
+The figures in this section were given by ``make place`` and ``make
+place-check`` at ``LANES`` = 14 on commit d536cc2, from a synthesized netlist of
+43,170 cells and 11,425 flip-flops.
+
+**Outline.** The core area is the area of the standard cells after the scan
+swap, with the tap cells, plus the area of the macros, divided by the starting
+utilization of 56%. Flip-flops are counted at the size of their scan
+replacements. The tap cells are estimated from the row count and the kit's tap
+distance. The core height is rounded to a multiple of eight rows (2.16 um),
+which is the least step on both the row grid and the M4 tracks, and the width
+follows from the area. A margin of 2.16 um separates the core from the die edge
+on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after the scan swap
+     - 7,776.7 um2
+   * - tap cells (estimate)
+     - 70.0 um2
+   * - macros, seven ``fakeram7_128x64`` and one ``fakeram7_64x256``
+     - 4,084.2 um2
+   * - core
+     - 179.334 x 118.800 um (440 rows), 21,304.9 um2
+   * - die
+     - 183.654 x 123.120 um
+   * - aspect ratio of the core
+     - 1.510
+   * - utilization at the start of placement, measured
+     - 56.09%
+
+**Bands.** The core is divided into six bands from west to east. A band
+without macros is as wide as the cell area of its units needs at one common
+density, which is the cell and tap area over the core area that the macros leave
+(45.6%). A band with macros is as wide as the larger of two figures. One is the
+width of its macros with their halos (1.08 um), the hold strip in front of
+their pins and a channel of 4.32 um. The other is the width that its logic needs
+at the common density, plus the area of its macros spread over the core height.
+The bands without macros are then widened together, by 2% in this run, until
+the bands fill the core. The register interface, the resets and the glue logic
+belong to no band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - from (um)
+     - to (um)
+     - width (um)
+     - contents
+   * - west
+     - 2.160
+     - 49.248
+     - 47.088
+     - halfband, rotator, coefficient store and its logic
+   * - first bank column
+     - 49.248
+     - 74.628
+     - 25.380
+     - banks 0 to 3 and their interface registers
+   * - second bank column
+     - 74.628
+     - 100.008
+     - 25.380
+     - banks 4 to 6 and their interface registers
+   * - spine
+     - 100.008
+     - 114.588
+     - 14.580
+     - crossbar and scheduler
+   * - lane array
+     - 114.588
+     - 180.576
+     - 65.988
+     - the 14 lane strips
+   * - east
+     - 180.576
+     - 181.494
+     - 0.918
+     - formatter
+
+The formatter holds only 49 um2 of cells, so the east band is less than a
+micron wide and the output registers lie along the east end of the lane array.
+
+**Macros.** Every macro is placed mirrored (MY), so that its pins, which lie
+on the west side of the unmirrored view on M4, face east. Each macro is fixed
+on the site grid with its lower edge on an eight-row step, and each keeps a
+halo of 1.08 um. A soft blockage in front of its pins keeps a strip free of the
+first placement for hold buffers. The strip is wide enough for five buffers an
+input at 60% density, rounded up to four sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - lower left corner (um)
+     - hold strip (um)
+   * - ``u_cst.store``
+     - 33.250 x 46.800
+     - 2.160, 2.160
+     - 3.456
+   * - banks 0, 1, 2, 3
+     - 16.720 x 21.600
+     - x 50.328, y 99.360, 66.960, 34.560, 2.160
+     - 2.160
+   * - banks 4, 5, 6
+     - 16.720 x 21.600
+     - x 75.708, y 99.360, 49.680, 2.160
+     - 2.160
+
+The first column holds ceil(B/2) banks, from bank 0 at the north. The banks of
+a column are spread evenly between the south and north edges of the core. The
+coefficient store sits in the south-west corner, with its pins facing the rest
+of the west band.
+
+**Lane strips and slice columns.** The lane array is divided into 14
+horizontal strips of 31 rows (8.37 um), lane 0 at the north, so that the two
+lanes of a pair are adjacent. The six rows that remain are split between the
+north and south ends. Each strip holds seven slice columns. A column is two
+slots wide, so it holds two bits a row. A slot is the width of the widest scan
+flop among the slice registers plus four and a half sites, rounded to a site
+(1.566 um). A 40-bit accumulator therefore takes 20 rows, which are centred in the
+strip. The operand and crossbar columns start at the west edge of the lane
+array. The pre-adder, product and accumulator columns start at 30%, 66% and
+84% of its width, and each column is moved east until it is clear of the tap
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - west edge (um)
+     - bits
+     - registers in 14 lanes
+   * - crossbar, older sample
+     - 114.588
+     - 16
+     - 224
+   * - crossbar, newer sample
+     - 118.584
+     - 16
+     - 224
+   * - operand, lower half of the window
+     - 121.716
+     - 16
+     - 224
+   * - operand, upper half of the window
+     - 127.062
+     - 16
+     - 224
+   * - pre-adder
+     - 136.404
+     - 17
+     - 238
+   * - product
+     - 158.112
+     - 33
+     - 462
+   * - accumulator
+     - 169.992
+     - 40
+     - 560
+
+The 2,156 slice registers are fixed on their sites before global placement.
+In the routed database each must lie within 1.5 um of its site. At placement
+every register was on its site.
+
+**Pins.** The pins of each group are placed in bit order within a range of one
+edge. Signal pins lie on M4 or M6 on the west and east edges and on M5 or M7
+on the north and south edges, so every pin runs across its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - range along the edge (um)
+     - layers used
+   * - sample input
+     - ``smp_in_valid``, ``smp_in_data``
+     - west
+     - 52.040 to 118.960
+     - M4
+   * - OFDM output
+     - ``ofdm_out_valid``, ``ofdm_out_data``
+     - east
+     - 63.560 to 118.960
+     - M4
+   * - SC-QAM output
+     - ``scq_out_valid``, ``scq_out_tag``, ``scq_out_data``
+     - east
+     - 4.160 to 59.560
+     - M4
+   * - clocks
+     - ``clk_dsp``, ``clk_cfg``
+     - north
+     - 112.588 to 116.588
+     - M5, M7
+   * - register port and resets
+     - ``rst_dsp_n``, ``rst_cfg_n``, ``cfg_*``
+     - north
+     - 49.248 to 111.588
+     - M5, M7
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 51.248 to 179.494
+     - M5, M7
+
+The sample input starts 2 um above the coefficient store, and the clocks enter
+above the west end of the lane array, just east of the register port. The two
+output groups share the east edge, with the OFDM output in the north half.
+
+**Power grid.** Signals are routed on M1 to M7, and M8 and M9 carry power only.
+The supply pins of the block are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch of a net (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps through the core and over the macros
+     - 0.120
+     - 5.4
+   * - M6
+     - horizontal straps through the core and over the macros
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical straps, the supply pins
+     - 1.6
+     - 10.8
+
+The M6 straps keep a pitch of 5.4 um over the bank columns, because M6 is the
+only horizontal signal layer above the macros and the first column's buses
+cross the second on it. M7 carries no straps, so M5 reaches M8 through stacked
+vias. The macros' M4 supply pins are joined to the M5 straps above them. The
+static IR drop is judged with 3 mW for each bank and 5 mW for the store.
+
+Test
+----
+
+The block has full scan. After the floorplan, every flip-flop except those of
+the synchronizers is replaced by a scan flop of the same drive (``SDFHx1`` to
+``SDFHx3``), whose scan enable is ``scan_en``. The chains are stitched by
+location after the first global placement. The RTL ties ``scan_out`` low, and
+the stitching connects each output to the last flop of its chain instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - scan flops
+     - 11,417
+   * - flops kept out of the chains
+     - 8
+   * - chains on ``clk_dsp``
+     - 15, chains 0 to 14, of 755 or 756 flops
+   * - chains on ``clk_cfg``
+     - 1, chain 15, of 79 flops
+   * - clock gates
+     - 82
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A chain never mixes the two
+clock domains, so the ``clk_cfg`` flops form chain 15 and the ``clk_dsp``
+flops are shared evenly among the other 15. The ``clk_dsp`` flops are sorted
+from west to east into 15 vertical strips of equal count. A chain climbs the
+west half of its strip and returns down the east half, so that both of its ends
+lie near the scan pins on the south edge. The scan flop has only an inverted
+output, so the data is inverted at every flop of a chain. The placement writes
+the chain order, with the position and clock of each flop, to
+``scan_chains.txt`` beside its results.
+
+In shift mode both clocks run at 10 ns, with ``scan_en`` and ``scan_mode``
+high. ``scan_en`` is also the test input of every clock gate, so all gates are
+open while the chains shift. In functional mode both test inputs are low.
+
+``scan_mode`` takes each reset input past its synchronizer. With ``scan_mode``
+high, the reset pin of each domain drives the synchronous resets and the
+clock-gate overrides of its domain directly, so a tester controls them without
+a pipeline of unscanned flops. The two flops of each reset synchronizer and of
+each handshake synchronizer of the register port stay plain flip-flops, and
+no chain passes through them. A chain therefore never ends on the first stage
+of a synchronizer, and the crossing checks see the synchronizers unchanged.
+
 Filter responses
 ----------------
 
