@@ -41,5 +41,22 @@ from = ["rst_dsp_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "scan_mode takes the reset pins past their synchronizers in test mode"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+to = ["u_regs.command_we", "u_regs.command_addr", "u_regs.command_wdata"]
+reason = "held by clk_cfg until acknowledged, and taken once by clk_dsp after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.cfg_rdata"]
+reason = "changes only while the acknowledge is low, and is taken by clk_cfg after the synchronized acknowledge"
+
 [power]
 mode = "func"
