@@ -706,6 +706,81 @@ module chz_tb;
     expect_register(REG_STATUS, armed_status, "STATUS after clearing refused");
   endtask
 
+  // halfband and OFDM formulas, for samples and taps of the bench's own
+  localparam int HALFBAND [16] = '{-204, 0, 772, 0, -1889, 0, 3847, 0, -7145, 0, 12940, 0, -25420, 0, 82635, 131072};
+
+  logic [31:0] halfband_out [MAX_OFDM];
+
+  function automatic longint round_half_even(input longint value, input int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    half = longint'(1) <<< (shift - 1);
+    if (remainder > half || (remainder == half && quotient[0]))
+      quotient++;
+    return quotient;
+  endfunction
+
+  function automatic logic [15:0] saturate(input longint value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  function automatic longint sample_part(input int index, input int part);
+    logic signed [11:0] value;
+    value = samples[index][12 * part +: 12];
+    return longint'(value);
+  endfunction
+
+  function automatic longint half_part(input int index, input int part);
+    logic signed [15:0] value;
+    value = halfband_out[index][16 * part +: 16];
+    return longint'(value);
+  endfunction
+
+  function automatic void evaluate_halfband(input int count);
+    longint sum [2];
+    for (int m = 0; m < count; m++) begin
+      sum[0] = 0;
+      sum[1] = 0;
+      for (int k = 0; k < 31; k++)
+        if (2 * m + 1 - k >= 0)
+          for (int part = 0; part < 2; part++)
+            sum[part] += longint'(HALFBAND[k < 16 ? k : 30 - k]) * sample_part(2 * m + 1 - k, part);
+      halfband_out[m] = {saturate(round_half_even(sum[1], 14)), saturate(round_half_even(sum[0], 14))};
+    end
+  endfunction
+
+  function automatic logic [31:0] ofdm_formula(input int n, input logic [255:0] taps);
+    longint sum [2];
+    logic signed [15:0] tap;
+    sum[0] = 0;
+    sum[1] = 0;
+    for (int k = 0; k < 16; k++) begin
+      tap = taps[16 * k +: 16];
+      for (int part = 0; part < 2; part++)
+        sum[part] += longint'(tap) * (half_part(n - k, part) + half_part(n - 31 + k, part));
+    end
+    return {saturate(round_half_even(sum[1], 15)), saturate(round_half_even(sum[0], 15))};
+  endfunction
+
+  // samples of -1, 0 and 1 keep the sums within a few steps of a rounding point
+  function automatic void make_small_samples(input int count);
+    logic [31:0] state;
+    state = 32'h2545_F491;
+    for (int i = 0; i < count; i++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      samples[i] = {12'(int'(state[17]) - int'(state[16])), 12'(int'(state[1]) - int'(state[0]))};
+    end
+  endfunction
+
   // runs
   task automatic run_workload();
     int window_frames;
@@ -752,6 +827,60 @@ module chz_tb;
     wait_samples(sample_total);
     wait_outputs(ofdm_total, scqam_total);
     stop_stream();
+    check_rounding();
+  endtask
+
+  // set A's only tap, a[15] = 2^14, makes each output whose y[n-15] + y[n-16] is odd an exact tie. set B adds
+  // taps of 1 and -1, whose low product bits carry in the accumulator, so that one lost carry crosses a rounding point.
+  task automatic check_rounding();
+    logic [255:0] ties;
+    logic [255:0] carries;
+    int swap_output;
+    logic [31:0] count;
+    int tie_outputs = 0;
+
+    // expected outputs from the bench's own samples
+    ties = '0;
+    ties[255:240] = 16'd16384;
+    carries = ties;
+    for (int k = 0; k < 15; k++)
+      carries[16 * k +: 16] = k % 2 == 0 ? 16'd1 : 16'hFFFF;
+    sample_total = 8 * FRAME_SAMPLES;
+    case_pattern = 0;
+    make_small_samples(sample_total);
+    evaluate_halfband(sample_total / 2);
+    ofdm_total = sample_total / 2 - FIRST_OFDM;
+    for (int j = 0; j < ofdm_total; j++) begin
+      ofdm_set0[j] = ofdm_formula(FIRST_OFDM + j, ties);
+      ofdm_set1[j] = ofdm_formula(FIRST_OFDM + j, carries);
+      for (int part = 0; part < 2; part++)
+        if ((half_part(FIRST_OFDM + j - 15, part) + half_part(FIRST_OFDM + j - 16, part)) % 2 != 0)
+          tie_outputs++;
+    end
+    note($sformatf("rounding check: %0d OFDM outputs, %0d of their I and Q parts ties under set A",
+                   ofdm_total, tie_outputs));
+
+    // set A of ties, then a swap to set B of carries, SC-QAM path off
+    power_on();
+    configure(OFDM_EN);
+    write_store(4, ties);
+    write_store(5, carries);
+    swap_output = pick_swap_output(FIRST_OFDM + 400, 1'b0);
+    count = 32'(2 * swap_output);
+    restart_checkers();
+    set_checkers(CHECK_STREAM, CHECK_SILENT);
+    ofdm_flip_at = swap_output - FIRST_OFDM;
+    cfg_write(REG_SWAP_COUNT, count);
+    cfg_write(REG_SWAP_ARM, 32'h1);
+    start_stream(sample_total);
+    watch_swap(count, ARMED, DONE | ACTIVE_B, 6000);
+    wait_samples(sample_total);
+    stop_stream();
+    wait_outputs(ofdm_due(sample_index), 0);
+    repeat (200)
+      @(posedge clk_dsp);
+    if (ofdm_flips != 1)
+      fail($sformatf("OFDM set changed %0d times in the rounding check, once was due", ofdm_flips));
   endtask
 
   task automatic run_reset_dsp();
@@ -890,13 +1019,64 @@ module chz_tb;
     expect_register(REG_CTRL, OFDM_EN | SCQAM_EN, "CTRL after the rst_cfg_n pulses");
     expect_register(REG_FCW, freq_words[0], "FCW0 after the rst_cfg_n pulses");
     expect_sample_count();
+
+    // in test mode rst_cfg_n reaches the registers directly, so no cfg_ack follows the first edge at which it is low
+    scan_mode = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk_cfg);
+      #(CFG_HOLD);
+      cfg_req = 1'b1;
+      cfg_we = 1'b0;
+      cfg_addr = REG_FCW;
+      cfg_wdata = '0;
+      repeat (i)
+        @(posedge clk_cfg);
+      #(CFG_HOLD + 0.4);
+      rst_cfg_n = 1'b0;
+      cfg_req = 1'b0;
+      cfg_grace = 1;
+      @(posedge clk_cfg);
+      repeat (6) begin
+        @(negedge clk_cfg);
+        if (cfg_ack !== 1'b0)
+          fail($sformatf("cfg_ack in test mode after the first clk_cfg edge with rst_cfg_n low, %0d cycles into a read", i));
+      end
+      rst_cfg_n = 1'b1;
+      expect_register(REG_FCW, freq_words[0], "FCW0 after rst_cfg_n in test mode");
+    end
+    @(negedge clk_cfg);
+    scan_mode = 1'b0;
+
     wait_samples(3 * FRAME_SAMPLES);
     stop_stream();
     drain_and_count();
+
+    // in test mode rst_dsp_n also acts at the next edge, which ends an output burst there
+    set_checkers(CHECK_OFF, CHECK_OFF);
+    start_stream(sample_total);
+    scan_mode = 1'b1;
+    @(posedge ofdm_out_valid);
+    @(negedge clk_dsp);
+    rst_dsp_n = 1'b0;
+    @(posedge clk_dsp);
+    #(0.1 * period_ns);
+    ofdm_mode = CHECK_SILENT;
+    scqam_mode = CHECK_SILENT;
+    stop_stream();
+    repeat (4)
+      @(posedge clk_dsp);
+    #(0.4 * period_ns);
+    rst_dsp_n = 1'b1;
+    repeat (8)
+      @(posedge clk_dsp);
+    scan_mode = 1'b0;
+    expect_register(REG_CTRL, 32'h0, "CTRL after rst_dsp_n in test mode");
+    expect_register(REG_SAMPLE_COUNT, 32'h0, "SAMPLE_COUNT after rst_dsp_n in test mode");
   endtask
 
   task automatic run_reset_read();
     logic [31:0] value;
+    logic [255:0] stored;
     logic [31:0] got;
     int old_values = 0;
     int new_values = 0;
@@ -980,6 +1160,55 @@ module chz_tb;
     join
     ack_forbidden = 1'b0;
     expect_register(REG_ID, ID_BASE + 32'(lanes), "ID at the end");
+
+    // a store write cut by rst_cfg_n while the register side still waits after rst_dsp_n, with the release of
+    // rst_dsp_n stepped by one cycle so that the cut falls before, during and after the store access
+    write_store(6, coef_words[0]);
+    for (int step = 0; step < 12; step++) begin
+      stage_word(coef_words[1]);
+      @(posedge clk_cfg);
+      #(CFG_HOLD);
+      rst_dsp_n = 1'b0;
+      fork
+        begin
+          repeat (2)
+            @(posedge clk_cfg);
+          #(CFG_HOLD);
+          cfg_req = 1'b1;
+          cfg_we = 1'b1;
+          cfg_addr = REG_COEF_CMD;
+          cfg_wdata = COEF_WRITE | 32'd6;
+          @(posedge clk_cfg);
+          #(CFG_HOLD);
+          rst_cfg_n = 1'b0;
+          cfg_grace = 4;
+          repeat (3)
+            @(posedge clk_cfg);
+          #(CFG_HOLD);
+          cfg_req = 1'b0;
+          repeat (2)
+            @(posedge clk_cfg);
+          #(CFG_HOLD);
+          rst_cfg_n = 1'b1;
+        end
+        begin
+          #((5.5 + step) * period_ns);
+          rst_dsp_n = 1'b1;
+        end
+      join
+      repeat (40)
+        @(posedge clk_dsp);
+
+      // the port works, and store word 6 holds the old or the new value
+      expect_register(REG_ID, ID_BASE + 32'(lanes), "ID after a store write cut by both resets");
+      cfg_write(REG_COEF_CMD, 32'd6);
+      for (int i = 0; i < 8; i++) begin
+        cfg_read(12'(REG_COEF_DATA + i), value);
+        stored[32 * i +: 32] = value;
+      end
+      if (stored !== coef_words[0] && stored !== coef_words[1])
+        fail($sformatf("store word 6 reads %064h after a write cut by both resets", stored));
+    end
   endtask
 
   task automatic run_swap(input bit odd, input bit during_traffic);
@@ -1267,10 +1496,10 @@ module chz_tb;
     real frames;
     case (name)
       "workload": frames = 34.0;
-      "limits": frames = 10.0;
+      "limits": frames = 24.0;
       "reset_dsp": frames = 12.0;
-      "reset_cfg": frames = 8.0;
-      "reset_read": frames = 6.0;
+      "reset_cfg": frames = 10.0;
+      "reset_read": frames = 8.0;
       "swap_odd", "swap_even": frames = 10.0;
       "swap_past_twice": frames = 12.0;
       "regport": frames = 16.0;
