@@ -28,8 +28,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries no straps, so M5 reaches M8 by stacked vias through M6 and M7. the cut
-# pitch keeps the V6 and V8 arrays at the spacing that the kit's deck asks for.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# pitch keeps the V6 and V8 arrays at the spacing that the kit's deck asks for, and four
+# rows keep each M6 pad of the stack under the deck's 640 nm height limit (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories: M4 supply pins joined to the M5 straps above them
