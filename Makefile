@@ -229,3 +229,25 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# slice registers against their sites, on the routed layout
+.PHONY: slice-report signoff
+slice-report: $(FLOW_RESULTS)/6_final.def
+	python3 flow/slice_report.py --sites $(FLOW_PLAN)/slice.csv --def $<
+
+# whole sign-off: every stage to GDS and the views, the sign-off command, then the project's
+# own checks on the routed layout. every step runs, and the target fails if any failed.
+SIGNOFF_CORES ?= 12
+SIGNOFF_STEPS := place-check slice-report clock-report checks
+signoff: gds views
+	@mkdir -p build/logs; failed=0; \
+	signoff run signoff/chz.toml -j $(SIGNOFF_CORES) 2>&1 | tee build/logs/signoff.log; \
+	grep -q -E '^SIGNOFF (PASS|OPEN)' build/logs/signoff.log || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=route > build/logs/$$step.log 2>&1; then \
+	    echo "PASS $$step"; \
+	  else \
+	    echo "FAIL $$step, log build/logs/$$step.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -6,8 +6,8 @@ reviewers who had no part in it and who worked concrete cases through it. A
 second review of the plan and the requirements followed, with cases found by
 reading alone. Each finding below has its failing case, its severity, the fix
 that is now in the specification, and the test or run that covers it. The state
-column gives the outcome of that test or run at the commit that the README
-names.
+column gives the outcome of that test or run, with the run record that shows
+it. Runs R1 to R4 are recorded in the run table.
 
 First review
 ------------
@@ -31,7 +31,7 @@ First review
        output at B = 6. A split batch keeps its slot's pair assignment.
      - model bank assertion over all slots, with splits at odd and even
        outputs; bench runs ``swap_odd`` and ``swap_even``
-     - STATE_DR1
+     - passes (model, R4)
    * - DR-2
      - Two SC-QAM channels read in alternate cycles need two different taps
        at once after the fourth cycle, and two store words at each 16-tap
@@ -41,14 +41,14 @@ First review
        Channel c lies in bank (q + c) mod 6.
      - model assertion that one coefficient serves every busy lane; bench run
        ``workload`` bit-exact with both channels
-     - STATE_DR2
+     - passes (model, R4)
    * - DR-3
      - A store word holds 16 taps, and one read at the start of an SC-QAM batch
        leaves taps 16 to 63 wrong.
      - minor
      - The store is read once every 16 taps and the word held between reads.
      - ``workload`` vectors, whose 64 SC-QAM taps all differ
-     - STATE_DR3
+     - passes (R4)
    * - DR-4
      - The sizing rule can select 14 lanes, where an L1 offset of 3 makes
        outputs 2m+2 and 2m+7 read one bank in every cycle.
@@ -57,7 +57,7 @@ First review
        10, 12 and 14 lanes, and the first synthesis decides.
      - cell counts at 10, 12 and 14 lanes in the run table; model schedule
        checks at all three
-     - STATE_DR4
+     - done (R1, model)
    * - DR-5
      - A synchronous reset during idle input leaves gated registers (phases,
        configuration) at their old values, so SC-QAM outputs after the reset
@@ -66,7 +66,7 @@ First review
      - The synchronized reset forces every clock gate open.
      - bench run ``reset_dsp`` against the model restarted at the reset;
        gate-level runs from random starts
-     - STATE_DR5
+     - passes (R4)
    * - DR-6
      - The swap compare had no armed or done state: the count wraps after
        10.5 s and the old set returns, a count of 0 after reset swaps at once,
@@ -76,7 +76,7 @@ First review
      - Arm bit written last and cleared by reset, a single firing compared as a
        signed difference, a done bit, and refused writes until done.
      - bench runs ``swap_odd``, ``swap_even`` and ``swap_past_twice``
-     - STATE_DR6
+     - passes (R4)
    * - DR-7
      - ``rst_dsp_n`` clears the read-return register while the acknowledge is
        in the synchronizer, so ``cfg_rdata`` changes at an unrelated time.
@@ -84,27 +84,27 @@ First review
      - The read-return register has no reset and changes only while the
        acknowledge is low.
      - bench run ``reset_read``
-     - STATE_DR7
+     - passes (R4)
    * - DR-8
      - A chain stitched by location can end on the first stage of a
        synchronizer, which then fails the crossing check.
      - minor
      - Reset and handshake synchronizer flops are kept out of the chains.
      - sign-off crossing check in both modes; the floorplan and scan check
-     - STATE_DR8
+     - passes (R4)
    * - DR-9
      - A 40-bit register at one bit a row needs 40 rows, more than a lane strip
        of 34 rows at 12 lanes.
      - serious
      - Slice columns hold two bits a row, so a 40-bit register takes 20 rows.
      - slice report on the routed database
-     - STATE_DR9
+     - passes (R4)
    * - DR-10
      - The east-west widths added up to 175 um against a 170 um core.
      - minor
      - The floorplan script derives every width from the measured areas.
      - first placement, with its picture and congestion map
-     - STATE_DR10
+     - done (R2, R3)
    * - DR-11
      - The crossing over the second bank column was put on the vertical
        layers M5 and M7.
@@ -112,13 +112,13 @@ First review
      - The crossing uses M6, with the M6 straps over the columns no denser
        than 5.4 um pitch.
      - global route overflow and M6 congestion over the bank columns
-     - STATE_DR11
+     - passes (R3)
    * - DR-12
      - A 40-bit ripple accumulator takes about 1.4 ns at the slow corner.
      - minor
      - Parallel-prefix adder in the accumulate loop.
      - placed timing at the slow corner on the accumulate loop
-     - STATE_DR12
+     - passes (R4)
 
 Second review
 -------------
@@ -144,7 +144,7 @@ Second review
        second one, so both edges are timed.
      - reset synchronizer structure in the crossing check; timing of the
        reset paths; bench runs ``reset_cfg`` and ``reset_dsp``
-     - STATE_SR1
+     - passes (R4)
    * - SR-2
      - The sample input had only an average rate. A legal-looking burst of 64
        samples in 64 cycles needs 96 rotations at three channels where the
@@ -154,7 +154,7 @@ Second review
        cycles, and at most 512 in any 1,250 cycles. Queues and rings are sized
        from it.
      - model schedule checks with the burst pattern; bench run ``limits``
-     - STATE_SR2
+     - passes (model, R4)
    * - SR-3
      - Nothing cleared the done bit, so after a second arm software reads done
        at once and overwrites the set in use.
@@ -162,7 +162,7 @@ Second review
      - Arming clears done in the same cycle, and writes to the count, the arm
        bit and both OFDM sets are refused from arming until done.
      - bench run ``swap_past_twice``
-     - STATE_SR3
+     - passes (R4)
    * - SR-4
      - After ``rst_dsp_n`` the active set and the store contents were
        undefined, and outputs resumed before software could reload the
@@ -171,4 +171,4 @@ Second review
      - Reset selects set A and leaves the store as it is. Each path has an
        enable, cleared by reset, without which its outputs are not sent.
      - bench runs ``enables`` and ``reset_dsp``
-     - STATE_SR4
+     - passes (R4)

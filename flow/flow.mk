@@ -216,6 +216,16 @@ $(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.t
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_WORK)/layout.log 2>&1 \
 	  || { tail -n 20 $(FLOW_WORK)/layout.log; exit 1; }
 
+# pictures of the placed design and of its congestion estimate
+$(FLOW_WORK)/placement.png $(FLOW_WORK)/congestion.png &: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/placement_picture.tcl
+	PICTURE_LEFS="$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/3_place.odb.def \
+	  PICTURE=$(FLOW_WORK)/placement.png PICTURE_CONGESTION=$(FLOW_WORK)/congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(FLOW_ROOT)/flow/placement_picture.tcl > $(FLOW_WORK)/placement_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_WORK)/placement_picture.log; exit 1; }
+
+.PHONY: placement-picture
+placement-picture: $(FLOW_WORK)/placement.png
+
 .PHONY: picture
 picture: $(FLOW_WORK)/layout.png
 

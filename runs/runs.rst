@@ -41,3 +41,25 @@ before the clock tree use ideal clocks and estimated wires.
      - not run
      - 
      - r02_place_lanes12
+   * - R3
+     - 16b75fe
+     - 14
+     - GDS; sign-off timing, layout, logic and decks
+     - +85.8
+     - 0
+     - +24.0 / +8.5
+     - 2 edges after repair, 0 router violations
+     - 188 (M6.W.2)
+     - 8,411
+     - r03_route_lanes14
+   * - R4
+     - 92a0f13
+     - 14
+     - whole sign-off, SIGNOFF PASS
+     - +81.7
+     - 0
+     - +21.2 / +8.1
+     - 0 router violations
+     - 0
+     - 8,431
+     - r04_signoff_pass
