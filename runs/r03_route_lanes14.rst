@@ -93,8 +93,8 @@ order would remove most of the first group. This was not done.
 
 ``placement.png`` and ``congestion.png`` beside this record show the placed
 layout and its RUDY congestion estimate, drawn by ``make placement-picture``
-from the placement of the flow of commit 92a0f13 (the placement is the same as
-in this run; only the power grid's via stacks differ) and reduced with
+from the placement of commit 92a0f13, whose flow differs from this run's only
+in the power grid's via stacks, and reduced with
 ImageMagick's ``convert -resize 560x -colors 64``. The estimate is highest in
 the spine between the second bank column and the lane array, and in the
 channel in front of the coefficient store's pins.
