@@ -261,9 +261,9 @@ def check_pins(check, plan, placed):
 
 def check_layers(check, settings, placed):
     problems = []
-    if settings.get("MIN_ROUTING_LAYER") != "M1" or settings.get("MAX_ROUTING_LAYER") != "M7":
+    if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2") or settings.get("MAX_ROUTING_LAYER") != "M7":
         problems.append(f"signal layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, "
-                        f"planned M1 to M7")
+                        f"planned M1 or M2 to M7")
     for variable, horizontal in (("IO_PLACER_H", True), ("IO_PLACER_V", False)):
         for layer in settings.get(variable, "").split():
             if layer not in LAYER_ORDER:
@@ -278,7 +278,7 @@ def check_layers(check, settings, placed):
     if high:
         problems.append(f"signals above M7: {' '.join(high[:6])}")
     check.report("routing layers", not problems, "; ".join(problems[:6]) or
-                 "signals on M1 to M7, pins on M4 to M7 across their edges")
+                 f"signals on {settings.get('MIN_ROUTING_LAYER')} to M7, pins on M4 to M7 across their edges")
 
 
 def check_chains(check, settings, placed, masters):
