@@ -31,7 +31,7 @@ First review
        output at B = 6. A split batch keeps its slot's pair assignment.
      - model bank assertion over all slots, with splits at odd and even
        outputs; bench runs ``swap_odd`` and ``swap_even``
-     - passes (model, R4)
+     - passes (model, R5)
    * - DR-2
      - Two SC-QAM channels read in alternate cycles need two different taps
        at once after the fourth cycle, and two store words at each 16-tap
@@ -41,14 +41,14 @@ First review
        Channel c lies in bank (q + c) mod 6.
      - model assertion that one coefficient serves every busy lane; bench run
        ``workload`` bit-exact with both channels
-     - passes (model, R4)
+     - passes (model, R5)
    * - DR-3
      - A store word holds 16 taps, and one read at the start of an SC-QAM batch
        leaves taps 16 to 63 wrong.
      - minor
      - The store is read once every 16 taps and the word held between reads.
      - ``workload`` vectors, whose 64 SC-QAM taps all differ
-     - passes (R4)
+     - passes (R5)
    * - DR-4
      - The sizing rule can select 14 lanes, where an L1 offset of 3 makes
        outputs 2m+2 and 2m+7 read one bank in every cycle.
@@ -66,7 +66,7 @@ First review
      - The synchronized reset forces every clock gate open.
      - bench run ``reset_dsp`` against the model restarted at the reset;
        gate-level runs from random starts
-     - passes (R4)
+     - passes (R5)
    * - DR-6
      - The swap compare had no armed or done state: the count wraps after
        10.5 s and the old set returns, a count of 0 after reset swaps at once,
@@ -76,7 +76,7 @@ First review
      - Arm bit written last and cleared by reset, a single firing compared as a
        signed difference, a done bit, and refused writes until done.
      - bench runs ``swap_odd``, ``swap_even`` and ``swap_past_twice``
-     - passes (R4)
+     - passes (R5)
    * - DR-7
      - ``rst_dsp_n`` clears the read-return register while the acknowledge is
        in the synchronizer, so ``cfg_rdata`` changes at an unrelated time.
@@ -84,21 +84,21 @@ First review
      - The read-return register has no reset and changes only while the
        acknowledge is low.
      - bench run ``reset_read``
-     - passes (R4)
+     - passes (R5)
    * - DR-8
      - A chain stitched by location can end on the first stage of a
        synchronizer, which then fails the crossing check.
      - minor
      - Reset and handshake synchronizer flops are kept out of the chains.
      - sign-off crossing check in both modes; the floorplan and scan check
-     - passes (R4)
+     - passes (R5)
    * - DR-9
      - A 40-bit register at one bit a row needs 40 rows, more than a lane strip
        of 34 rows at 12 lanes.
      - serious
      - Slice columns hold two bits a row, so a 40-bit register takes 20 rows.
      - slice report on the routed database
-     - passes (R4)
+     - passes (R5)
    * - DR-10
      - The east-west widths added up to 175 um against a 170 um core.
      - minor
@@ -118,7 +118,7 @@ First review
      - minor
      - Parallel-prefix adder in the accumulate loop.
      - placed timing at the slow corner on the accumulate loop
-     - passes (R4)
+     - passes (R5)
 
 Second review
 -------------
@@ -144,7 +144,7 @@ Second review
        second one, so both edges are timed.
      - reset synchronizer structure in the crossing check; timing of the
        reset paths; bench runs ``reset_cfg`` and ``reset_dsp``
-     - passes (R4)
+     - passes (R5)
    * - SR-2
      - The sample input had only an average rate. A legal-looking burst of 64
        samples in 64 cycles needs 96 rotations at three channels where the
@@ -154,7 +154,7 @@ Second review
        cycles, and at most 512 in any 1,250 cycles. Queues and rings are sized
        from it.
      - model schedule checks with the burst pattern; bench run ``limits``
-     - passes (model, R4)
+     - passes (model, R5)
    * - SR-3
      - Nothing cleared the done bit, so after a second arm software reads done
        at once and overwrites the set in use.
@@ -162,7 +162,7 @@ Second review
      - Arming clears done in the same cycle, and writes to the count, the arm
        bit and both OFDM sets are refused from arming until done.
      - bench run ``swap_past_twice``
-     - passes (R4)
+     - passes (R5)
    * - SR-4
      - After ``rst_dsp_n`` the active set and the store contents were
        undefined, and outputs resumed before software could reload the
@@ -171,4 +171,4 @@ Second review
      - Reset selects set A and leaves the store as it is. Each path has an
        enable, cleared by reset, without which its outputs are not sent.
      - bench runs ``enables`` and ``reset_dsp``
-     - passes (R4)
+     - passes (R5)
