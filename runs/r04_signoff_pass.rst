@@ -111,6 +111,7 @@ The project's own checks ran on the same layout with ``make place-check``,
    four_state netlist build/checks/synth/chz.v: 0 unknown of 20,190 control output samples after reset PASS
    lane_load 11,468.8 of 14,000 lane-cycles per 1,000 cycles, expected 11,468.8 (+0.00%, limit 0.5%) PASS
 
-The picture ``layout.png`` beside this record is the routed layout of this run,
-drawn by ``make picture`` without the supply straps and fill, and reduced with
-ImageMagick's ``convert -resize 560x -colors 64``.
+The picture ``layout.png`` in this folder was first the routed layout of this
+run and now shows that of R5, drawn by ``make picture`` without the supply
+straps and fill, and reduced with ImageMagick's ``convert -resize 560x -colors
+64``.

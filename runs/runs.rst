@@ -63,3 +63,25 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,431
      - r04_signoff_pass
+   * - R5
+     - 4a8bc95
+     - 14
+     - whole sign-off, SIGNOFF PASS; DRC on three more draws
+     - +90.5
+     - 0
+     - +19.7 / +6.5
+     - 0 router violations
+     - 0
+     - 8,367
+     - r05_drc_windows
+   * - R6
+     - cba12ec, trial
+     - 14
+     - timing and layout sign-off groups
+     - +79.7
+     - 0
+     - +6.9 at FF (sign-off)
+     - 0 router violations
+     - not run
+     - 8,227
+     - r06_scan_order
