@@ -538,7 +538,7 @@ above the west end of the lane array, just east of the register port. The two
 output groups share the east edge, with the OFDM output in the north half.
 
 **Power grid.** Signals are routed on M2 to M7 and reach the cells' pins on M1,
-and M8 and M9 carry power only. The supply pins of the block are its M9 straps.
+where the router may also draw short wires, and M8 and M9 carry power only. The supply pins of the block are its M9 straps.
 The stacked vias from the M5 straps to the M8 straps hold four rows of cuts, so
 that their M6 pads stay under the deck's 640 nm limit.
 

@@ -26,11 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 include $(FLOORPLAN_DIR)/floorplan.mk
 export FLOORPLAN_REGIONS = $(FLOORPLAN_DIR)/floorplan.tcl
-# the router keeps off M1, which holds the cells' pins and rails: its M1 patches beside a
-# cell's V0 broke the deck's rule V0.M1.AUX.3.
+# wire estimates before routing start at M2, as the stock platform's do. the routers take
+# their layers from flow/global_route.tcl, which leaves M1 to reach pins only.
 export MIN_ROUTING_LAYER = M2
-# vias onto M1 pins stay inside the pin, so that no wire crosses a cell's M1 stub beside its
-# V0 (V0.M1.AUX.3)
+# vias onto M1 pins stay inside the pin. otherwise the router crossed a cell's M1 stub with
+# a wire between two vias beside it, which breaks the deck's rule V0.M1.AUX.3.
 export VIA_IN_PIN_MIN_LAYER = M1
 export VIA_IN_PIN_MAX_LAYER = M1
 export MAX_ROUTING_LAYER = M7

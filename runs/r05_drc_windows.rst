@@ -28,14 +28,19 @@ The marker lay on a cell's V0 under a horizontal M1 pin stub 18 nm high. The
 router had placed two V1 vias just above and below the stub and joined them
 with a vertical M1 wire across it, so the M1 around the V0 formed a cross and
 was no longer as wide as the V0. The router's own check does not know the
-rule. With M2 as the router's lowest layer alone (the stock platform's
-setting), the same draw found 4 such markers, since the router still drew
-about 18,900 short M1 wires to reach pins.
+rule. A first attempt set ``MIN_ROUTING_LAYER`` to M2, the stock platform's
+setting. That changed only the stages before routing, because the global route
+script sets the routers' layers to M1 to M7 itself (with no M1 capacity for the
+global router), and the same draw then found 4 such markers on the new layout,
+among about 18,900 short M1 wires that the router drew to reach pins.
 
 The fix keeps vias onto M1 pins inside the pin (``VIA_IN_PIN_MIN_LAYER`` and
-``VIA_IN_PIN_MAX_LAYER`` = M1) and keeps M2 as the lowest routing layer, in
-commit 4a8bc95. The router's M1 wire segments fell to 501, and the seed-3 draw
-passed on the new layout.
+``VIA_IN_PIN_MAX_LAYER`` = M1), in commit 4a8bc95, which also kept
+``MIN_ROUTING_LAYER`` at M2 for the stages before routing. The router's M1
+wire segments fell to 501, and the seed-3 draw passed on the new layout. The
+message of commit 4a8bc95 calls M2 the router's lowest layer, which is not so:
+the comments in the flow's settings were corrected afterwards, with the layout
+unchanged.
 
 ``signoff run signoff/chz.toml -j 12 --record`` then ran on the layout of
 commit 4a8bc95 in 16 minutes and gave SIGNOFF PASS, with the same four

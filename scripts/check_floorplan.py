@@ -278,7 +278,8 @@ def check_layers(check, settings, placed):
     if high:
         problems.append(f"signals above M7: {' '.join(high[:6])}")
     check.report("routing layers", not problems, "; ".join(problems[:6]) or
-                 f"signals on {settings.get('MIN_ROUTING_LAYER')} to M7, pins on M4 to M7 across their edges")
+                 f"routing settings {settings.get('MIN_ROUTING_LAYER')} to M7, no signal above M7, "
+                 "pins on M4 to M7 across their edges")
 
 
 def check_chains(check, settings, placed, masters):
