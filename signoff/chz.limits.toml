@@ -73,3 +73,7 @@ min = 204.8
 [[goal]]
 figure = "bench_scqam_out_per_kcycle"
 min = 12.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 22611.5
