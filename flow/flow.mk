@@ -93,6 +93,7 @@ FLOW_FIGURES = $(foreach mode,func shift,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT
   RUN_LOG_NAME_STEM=figures_$(1)_$(mode) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SPEF=$(2) > /dev/null &&) \
   cat $(FLOW_REPORTS)/figures_$(1)_func.txt $(FLOW_REPORTS)/figures_$(1)_shift.txt
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/chz/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/chz/base
 
 $(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_place.odb ;
 
@@ -165,14 +166,50 @@ figures: $(FLOW_RESULTS)/6_final.def
 	$(call FLOW_FIGURES,5_1_grt)
 	$(call FLOW_FIGURES,6_final,$(FLOW_RESULTS)/6_final.spef)
 
+# parasitics of each corner that sign-off times, one session a corner, from the routed DEF
+# with the kit's rules and via resistances, as sign-off extracts them
+$(FLOW_RESULTS)/6_final_%.spef: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/extract.tcl
+	EXTRACT_CORNER=$* EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_RULES=$(FLOW_KIT)/rcx_patterns.rules \
+	  EXTRACT_LEFS="$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
+	  openroad -exit -no_splash -no_init -threads 4 $(FLOW_ROOT)/flow/extract.tcl > $(FLOW_LOGS)/extract_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/extract_$*.log; rm -f $@; exit 1; }
+
 # hand-off views: GDS, abstract, timing models at the slow and fast corners, scan netlist
-# with its chain order, parasitics and constraints
+# with its chain order, parasitics of each corner, constraints, slice report and manifest
 VIEWS := $(FLOW_ROOT)/build/views
-VIEW_FILES := $(addprefix $(VIEWS)/,chz.gds chz.lef chz_ss.lib chz_ff.lib chz.v chz_scan_chains.txt \
-  chz.spef chz_func.sdc chz_shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/,chz.gds chz.lef chz_ss.lib chz_ff.lib chz_ss_clocks.txt chz_ff_clocks.txt \
+  chz_ss_ports.txt chz_ff_ports.txt \
+  chz.v chz_scan_chains.txt chz_ss.spef chz_ff.spef chz_func.sdc chz_shift.sdc chz_slices.txt)
+
+# file, corner or mode, and the step that makes it, for the manifest
+VIEW_STEPS := \
+  chz.gds:layout:gds \
+  chz.lef:abstract:views.tcl,slow \
+  chz_ss.lib:SS,func:views.tcl,slow \
+  chz_ff.lib:FF,func:views.tcl,fast \
+  chz_ss_clocks.txt:SS,func:views.tcl,slow \
+  chz_ff_clocks.txt:FF,func:views.tcl,fast \
+  chz_ss_ports.txt:SS,func:port_figures.tcl,slow \
+  chz_ff_ports.txt:FF,func:port_figures.tcl,fast \
+  chz.v:netlist:finish \
+  chz_scan_chains.txt:shift:scan_chains.py \
+  chz_ss.spef:SS,max_RC:extract.tcl,slow \
+  chz_ff.spef:FF,min_RC:extract.tcl,fast \
+  chz_func.sdc:func:constraints \
+  chz_shift.sdc:shift:constraints \
+  chz_slices.txt:layout:slice_report.py
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEWS)/manifest.txt
+	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES)) manifest.txt
+
+$(VIEWS)/manifest.txt: $(VIEW_FILES)
+	@{ echo "# file corner_or_mode step commit"; \
+	  commit=$$(git -C $(FLOW_ROOT) rev-parse --short HEAD); \
+	  git -C $(FLOW_ROOT) diff --quiet HEAD -- flow constraints scripts rtl || commit=$$commit+changes; \
+	  for row in $(VIEW_STEPS); do \
+	    IFS=: read -r file scope step <<< "$$row"; echo "$$file $$scope $$step $$commit"; \
+	  done; } > $@
 
 $(VIEWS)/chz.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -182,11 +219,16 @@ $(VIEWS)/chz.v: $(FLOW_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/chz_scan_chains.txt: $(FLOW_RESULTS)/6_final.v
+# chain order with each chain's length, clock and ports, every link traced in the netlist
+$(VIEWS)/chz_scan_chains.txt: $(FLOW_RESULTS)/6_final.v $(FLOW_ROOT)/scripts/scan_chains.py
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/scan_chains.txt $@
+	python3 $(FLOW_ROOT)/scripts/scan_chains.py --chains $(FLOW_RESULTS)/scan_chains.txt --netlist $< --out $@
 
-$(VIEWS)/chz.spef: $(FLOW_RESULTS)/6_final.spef
+$(VIEWS)/chz_ss.spef: $(FLOW_RESULTS)/6_final_slow.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/chz_ff.spef: $(FLOW_RESULTS)/6_final_fast.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -194,14 +236,40 @@ $(VIEWS)/chz_%.sdc: $(FLOW_ROOT)/constraints/chz_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# each timing model in a session with its own corner alone
-$(VIEWS)/chz_ss.lib $(VIEWS)/chz.lef &: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/views.tcl $(FLOW_SDC)
+$(VIEWS)/chz_slices.txt: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/slice_report.py
 	mkdir -p $(@D)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEWS_DIR=$(VIEWS)
+	python3 $(FLOW_ROOT)/flow/slice_report.py --sites $(FLOW_PLAN)/slice.csv --def $< > $@
 
-$(VIEWS)/chz_ff.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/views.tcl $(FLOW_SDC)
+# each timing model in a session with its own corner alone, from that corner's parasitics
+VIEW_MODEL_INPUTS := $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl $(FLOW_SDC)
+
+$(VIEWS)/chz_ss.lib $(VIEWS)/chz_ss_clocks.txt $(VIEWS)/chz.lef &: $(VIEW_MODEL_INPUTS) $(FLOW_RESULTS)/6_final_slow.spef
 	mkdir -p $(@D)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEWS_DIR=$(VIEWS)
+	rm -f $(VIEWS)/chz_ss.lib $(VIEWS)/chz_ss_clocks.txt $(VIEWS)/chz.lef
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) > /dev/null
+	test -s $(VIEWS)/chz_ss.lib -a -s $(VIEWS)/chz_ss_clocks.txt -a -s $(VIEWS)/chz.lef \
+	  || { tail -n 20 $(FLOW_LOGS)/views_slow.log; exit 1; }
+
+$(VIEWS)/chz_ff.lib $(VIEWS)/chz_ff_clocks.txt &: $(VIEW_MODEL_INPUTS) $(FLOW_RESULTS)/6_final_fast.spef
+	mkdir -p $(@D)
+	rm -f $(VIEWS)/chz_ff.lib $(VIEWS)/chz_ff_clocks.txt
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) > /dev/null
+	test -s $(VIEWS)/chz_ff.lib -a -s $(VIEWS)/chz_ff_clocks.txt || { tail -n 20 $(FLOW_LOGS)/views_fast.log; exit 1; }
+
+# the block's own port figures under its constraints, one corner a session, beside the models
+$(VIEWS)/chz_ss_ports.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/port_figures.tcl $(FLOW_SDC) \
+    $(FLOW_RESULTS)/6_final_slow.spef
+	mkdir -p $(@D)
+	rm -f $@
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port_figures.tcl RUN_LOG_NAME_STEM=ports_slow VIEW_CORNER=slow PORT_FIGURES=$@ > /dev/null
+	test -s $@ || { tail -n 20 $(FLOW_LOGS)/ports_slow.log; exit 1; }
+
+$(VIEWS)/chz_ff_ports.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/port_figures.tcl $(FLOW_SDC) \
+    $(FLOW_RESULTS)/6_final_fast.spef
+	mkdir -p $(@D)
+	rm -f $@
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port_figures.tcl RUN_LOG_NAME_STEM=ports_fast VIEW_CORNER=fast PORT_FIGURES=$@ > /dev/null
+	test -s $@ || { tail -n 20 $(FLOW_LOGS)/ports_fast.log; exit 1; }
 
 # insertion delay and skew of each clock at every sink, macros included, one corner a session
 .PHONY: clock-report

@@ -1,5 +1,6 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
+set tag [dict get {slow ss fast ff} $corner]
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
@@ -22,11 +23,19 @@ foreach line [split $text \n] {
 close $copy
 set ::clock_tree_built 1
 read_sdc $constraints
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
 
 # one corner in this session, so the model carries that corner's clock-to-output alone
-set tag [dict get {slow ss fast ff} $corner]
 write_timing_model -library_name chz_$tag $views/chz_$tag.lib
+
+# mean clock arrival at the registers behind each clock pin, without a driver, which is
+# where the port budgets count from when the top reads the model
+set arrivals [open $views/chz_${tag}_clocks.txt w]
+puts $arrivals "# clock mean_arrival_ps, $corner corner"
+foreach clock [all_clocks] {
+  puts $arrivals "[get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
+}
+close $arrivals
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/chz.lef

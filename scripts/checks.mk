@@ -20,10 +20,11 @@ LANE_LOAD_DIR ?= $(CHECKS_DIR)/lane_load
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
 
-.PHONY: checks checks-faults slvt-share scan-shift four-state four-state-rtl four-state-netlist lane-load
+.PHONY: checks checks-faults slvt-share scan-shift four-state four-state-rtl four-state-netlist lane-load views-check
 .NOTPARALLEL: checks checks-faults
 
-checks: slvt-share scan-shift four-state lane-load
+# the hand-off views exist only for a routed layout
+checks: slvt-share scan-shift four-state lane-load $(if $(filter route,$(CHECK_STAGE)),views-check)
 
 four-state: four-state-rtl four-state-netlist
 
@@ -97,6 +98,33 @@ lane-load: $(LANE_LOAD_RTL) $(BENCH_FILES) FORCE
 	@$(call CHECK_SIMULATE,$(LANE_LOAD_DIR)/files.f,lane_load_tb,$(LANE_LOAD_DIR)/sim.log,+test=workload); \
 	python3 scripts/lane_load.py --log $(LANE_LOAD_DIR)/sim.log --status $$?
 
+# hand-off views read as the top reads them: abstract and both timing models in one session,
+# the block as a cell against the port budgets, beside the block's own port figures
+VIEW_CHECK_DIR ?= $(CHECKS_DIR)/views
+VIEW_LEF ?= $(VIEWS)/chz.lef
+VIEW_LIB_SLOW ?= $(VIEWS)/chz_ss.lib
+VIEW_LIB_FAST ?= $(VIEWS)/chz_ff.lib
+VIEW_CLOCKS_SLOW ?= $(VIEWS)/chz_ss_clocks.txt
+VIEW_CLOCKS_FAST ?= $(VIEWS)/chz_ff_clocks.txt
+VIEW_PORTS_SLOW ?= $(VIEWS)/chz_ss_ports.txt
+VIEW_PORTS_FAST ?= $(VIEWS)/chz_ff_ports.txt
+VIEW_INPUTS = $(VIEW_LEF) $(VIEW_LIB_SLOW) $(VIEW_LIB_FAST) $(VIEW_CLOCKS_SLOW) $(VIEW_CLOCKS_FAST) \
+	$(VIEW_PORTS_SLOW) $(VIEW_PORTS_FAST)
+
+views-check: $(VIEW_INPUTS) FORCE
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@VIEW_TECH_LEF=$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef VIEW_LEF=$(VIEW_LEF) \
+		VIEW_LIB_SLOW=$(VIEW_LIB_SLOW) VIEW_LIB_FAST=$(VIEW_LIB_FAST) \
+		VIEW_DRIVER_LIB_SLOW=$(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+		VIEW_DRIVER_LIB_FAST=$(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+		VIEW_CLOCKS_SLOW=$(VIEW_CLOCKS_SLOW) VIEW_CLOCKS_FAST=$(VIEW_CLOCKS_FAST) \
+		VIEW_PORTS_SLOW=$(VIEW_PORTS_SLOW) VIEW_PORTS_FAST=$(VIEW_PORTS_FAST) \
+		$(call PNR_SCRIPT,scripts/check_views.tcl) > $(VIEW_CHECK_DIR)/check.log 2>&1; status=$$?; \
+	grep -E -v '^(\[INFO|read |generated-by)' $(VIEW_CHECK_DIR)/check.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(VIEW_CHECK_DIR)/check.log)" != "views check: PASS" ]; then \
+		echo "views check: exit $$status, log $(VIEW_CHECK_DIR)/check.log FAIL"; exit 1; \
+	fi
+
 # bad inputs: each check must fail on its own, on the planted fault
 FAULTS_DIR := $(CHECKS_DIR)/faults
 LAYOUT_FAULTS := $(FAULTS_DIR)/$(CHECK_STAGE)
@@ -137,9 +165,25 @@ $(FAULTS_DIR)/%/patched: tests/faults/%.patch $(RTL_FILES)
 	patch -s -d $(@D)/src -p1 < $<
 	touch $@
 
-.PHONY: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+# bad copies of the hand-off views
+VIEW_FAULTS := $(FAULTS_DIR)/views
 
-checks-faults: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+$(VIEW_FAULTS)/pin_removed/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.py
+	python3 tests/faults/liberty_edit.py --liberty $< --pin smp_in_valid --remove pin --out $@
+
+$(VIEW_FAULTS)/arcs_removed/chz_ff.lib: $(VIEW_LIB_FAST) tests/faults/liberty_edit.py
+	python3 tests/faults/liberty_edit.py --liberty $< --pin ofdm_out_valid --remove timing --out $@
+
+$(VIEW_FAULTS)/truncated/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.py
+	python3 tests/faults/liberty_edit.py --liberty $< --truncate --out $@
+
+view_fault = views-check $(1)=$(VIEW_FAULTS)/$(2) VIEW_CHECK_DIR=$(VIEW_FAULTS)/$(dir $(2))run
+
+.PHONY: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+.PHONY: fault-views-pin fault-views-arcs fault-views-unreadable
+
+checks-faults: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
+	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-unreadable)
 
 fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
@@ -155,3 +199,12 @@ fault-four-state: $(FAULTS_DIR)/four_state_valid_reset/patched
 
 fault-lane-load: $(FAULTS_DIR)/lane_load_idle_pair/patched
 	$(call expect_failure,lane_load,$(lane_load_fault),^lane_load: [-+][0-9.]+% from the expected load)
+
+fault-views-pin: $(VIEW_FAULTS)/pin_removed/chz_ss.lib
+	$(call expect_failure,views_pin,$(call view_fault,VIEW_LIB_SLOW,pin_removed/chz_ss.lib),^FAIL slow model: pin smp_in_valid of the abstract is missing)
+
+fault-views-arcs: $(VIEW_FAULTS)/arcs_removed/chz_ff.lib
+	$(call expect_failure,views_arcs,$(call view_fault,VIEW_LIB_FAST,arcs_removed/chz_ff.lib),^FAIL fast model: port ofdm_out_valid has no timing arc)
+
+fault-views-unreadable: $(VIEW_FAULTS)/truncated/chz_ss.lib
+	$(call expect_failure,views_unreadable,$(call view_fault,VIEW_LIB_SLOW,truncated/chz_ss.lib),^FAIL timing model .*chz_ss.lib)
