@@ -203,7 +203,9 @@ VIEW_STEPS := \
 views: $(VIEWS)/manifest.txt
 	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES)) manifest.txt
 
-$(VIEWS)/manifest.txt: $(VIEW_FILES)
+# the commit is that of the work tree when the manifest is written, since make has just
+# brought every view up to date with it
+$(VIEWS)/manifest.txt: $(VIEW_FILES) FORCE
 	@{ echo "# file corner_or_mode step commit"; \
 	  commit=$$(git -C $(FLOW_ROOT) rev-parse --short HEAD); \
 	  git -C $(FLOW_ROOT) diff --quiet HEAD -- flow constraints scripts rtl || commit=$$commit+changes; \
@@ -277,6 +279,11 @@ clock-report: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 	$(foreach corner,slow fast,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_$(corner) CLOCK_CORNER=$(corner) CLOCK_REPORT=$(FLOW_REPORTS)/clocks_$(corner).txt > /dev/null &&) \
 	  cat $(FLOW_REPORTS)/clocks_slow.txt $(FLOW_REPORTS)/clocks_fast.txt
+
+# pin and supply strap tables of the routed design, for the integration notes
+.PHONY: pin-table
+pin-table: $(FLOW_RESULTS)/6_final.def
+	@python3 $(FLOW_ROOT)/scripts/pin_table.py --def $<
 
 # picture of the routed design
 $(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/6_final.def $(FLOW_ROOT)/flow/picture.tcl
