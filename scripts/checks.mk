@@ -174,16 +174,19 @@ $(VIEW_FAULTS)/pin_removed/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edi
 $(VIEW_FAULTS)/arcs_removed/chz_ff.lib: $(VIEW_LIB_FAST) tests/faults/liberty_edit.py
 	python3 tests/faults/liberty_edit.py --liberty $< --pin ofdm_out_valid --remove timing --out $@
 
+$(VIEW_FAULTS)/late_setup/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.py
+	python3 tests/faults/liberty_edit.py --liberty $< --pin smp_in_valid --later-setup 500 --out $@
+
 $(VIEW_FAULTS)/truncated/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.py
 	python3 tests/faults/liberty_edit.py --liberty $< --truncate --out $@
 
 view_fault = views-check $(1)=$(VIEW_FAULTS)/$(2) VIEW_CHECK_DIR=$(VIEW_FAULTS)/$(dir $(2))run
 
 .PHONY: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load
-.PHONY: fault-views-pin fault-views-arcs fault-views-unreadable
+.PHONY: fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable
 
 checks-faults: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
-	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-unreadable)
+	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable)
 
 fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
@@ -205,6 +208,9 @@ fault-views-pin: $(VIEW_FAULTS)/pin_removed/chz_ss.lib
 
 fault-views-arcs: $(VIEW_FAULTS)/arcs_removed/chz_ff.lib
 	$(call expect_failure,views_arcs,$(call view_fault,VIEW_LIB_FAST,arcs_removed/chz_ff.lib),^FAIL fast model: port ofdm_out_valid has no timing arc)
+
+fault-views-budget: $(VIEW_FAULTS)/late_setup/chz_ss.lib
+	$(call expect_failure,views_budget,$(call view_fault,VIEW_LIB_SLOW,late_setup/chz_ss.lib),^FAIL slow sample_in: setup slack)
 
 fault-views-unreadable: $(VIEW_FAULTS)/truncated/chz_ss.lib
 	$(call expect_failure,views_unreadable,$(call view_fault,VIEW_LIB_SLOW,truncated/chz_ss.lib),^FAIL timing model .*chz_ss.lib)

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--pin", help="pin whose group or timing groups are removed")
     parser.add_argument("--remove", choices=("pin", "timing"))
+    parser.add_argument("--later-setup", type=float, help="ps added to the pin's setup arcs")
     parser.add_argument("--truncate", action="store_true", help="cut the file in half")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -35,7 +36,23 @@ def main():
             print(f"liberty edit: no pin {args.pin} in {args.liberty}")
             return 1
         end = group_end(text, found.start())
-        if args.remove == "pin":
+        if args.later_setup is not None:
+            body = text[found.start():end]
+
+            def later(timing):
+                group = timing.group(0)
+                if "setup_rising" not in group:
+                    return group
+                return re.sub(r'values\("([^)]*)"\)', lambda values: 'values("' + re.sub(
+                    r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + args.later_setup:.2f}",
+                    values.group(1)) + '")', group)
+
+            patched_body = re.sub(r"timing\(\)\s*\{(?:[^{}]|\{[^{}]*\})*\}", later, body)
+            if patched_body == body:
+                print(f"liberty edit: pin {args.pin} has no setup arc")
+                return 1
+            patched = text[: found.start()] + patched_body + text[end:]
+        elif args.remove == "pin":
             patched = text[: found.start()] + text[end:]
         else:
             body = text[found.start():end]
