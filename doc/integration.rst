@@ -11,11 +11,30 @@ seen at the ports is specified in the document Interface and in the Downstream
 channelizer specification, and the floorplan is derived in the specification's
 Floorplan section.
 
+Every figure in these notes names the run that gave it. The top level is
+integrated against the views of the final layout, so each figure is taken again
+from that layout before release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+   * - R5
+     - the whole sign-off run on commit 4a8bc95, whose layout the views below
+       were made from
+   * - views run
+     - ``make views``, ``make views-check``, ``make clock-report`` and ``make
+       pin-table`` on commit 0e32067, with the routed layout of R5 taken as
+       the flow's results
+
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from a clean checkout, through the
-whole layout flow, and copies them into ``build/views``.
+``make views`` builds the hand-off views from the committed files, through the
+whole layout flow where its results are missing, into ``build/views``. The
+manifest ``manifest.txt`` lists each file with its corner or mode, the step
+that made it and the commit of the run.
 
 .. list-table::
    :header-rows: 1
@@ -26,33 +45,57 @@ whole layout flow, and copies them into ``build/views``.
      - ``chz.gds``
    * - abstract
      - ``chz.lef``
-   * - timing models at the slow and fast corners
+   * - timing models at the slow and fast corners, functional mode
      - ``chz_ss.lib``, ``chz_ff.lib``
+   * - mean clock arrival at the registers behind each clock pin
+     - ``chz_ss_clocks.txt``, ``chz_ff_clocks.txt``
+   * - the block's own worst setup and hold slack at each port
+     - ``chz_ss_ports.txt``, ``chz_ff_ports.txt``
    * - netlist with the stitched scan chains
      - ``chz.v``
-   * - scan chain order, with the position and clock of each flop
+   * - scan chains with their length, clock, ports and polarity, and the flops
+       in shift order
      - ``chz_scan_chains.txt``
-   * - parasitics
-     - ``chz.spef``
+   * - parasitics of the slow corner (maximum RC) and the fast corner
+       (minimum RC)
+     - ``chz_ss.spef``, ``chz_ff.spef``
    * - constraints of the functional and shift modes
      - ``chz_func.sdc``, ``chz_shift.sdc``
+   * - slice registers against their sites
+     - ``chz_slices.txt``
 
-The timing models are written from the routed layout with its parasitics, one
-corner at a time, from the functional constraints without their input drivers.
-Both constraint files source the sign-off command's helper, which defines
-``at_mean_arrival``. ``make clock-report`` prints the insertion delay and skew
-of each clock at both corners, and ``make place-check`` prints the slice report
-of the placed layout. The timing of the memories rests on the kit's
-typical-only views, so every timing figure of the block, its timing models
-included, is an estimate. No hand-off set has been released.
+The parasitics of each corner are extracted from the routed DEF with the kit's
+rules and with the via resistance of each cut layer, as sign-off extracts them.
+The kit's rules hold a single model, so the two files have the same values. In
+the views run ``chz_ss.spef`` matched the parasitics that sign-off extracted for
+R5 in every line but the header.
+
+Each timing model is written in a session that holds its own corner alone,
+from that corner's parasitics and from the functional constraints without their
+input drivers. The setup and hold arcs of the models include the block's 5%
+derates (10% on the memories), but not its clock uncertainties, which the top
+applies to its clocks. The clock-to-output arcs are nominal, so the top applies
+its own derate to them as to any cell. With a 5% derate on them, the models came
+within 2 ps of a flat timing of the layout in the views run (see Port timing). Both constraint files source the sign-off
+command's helper, which defines ``at_mean_arrival``.
+
+``make views-check`` reads the abstract and both models in one session, as the
+top will, with the kit's ``BUFx2_ASAP7_75t_L`` driving each data input and 5 fF
+on each output, as the block's constraints assume. It times the block as a cell
+against the port budgets, counted from the mean clock arrival of
+``chz_ss_clocks.txt`` and ``chz_ff_clocks.txt``, and prints the models' arcs
+beside the block's own figures. It fails on a model that cannot be read, on a
+pin that the abstract and a model do not share, on a port with no arc and on a
+missed budget. ``make checks CHECK_STAGE=route`` runs it with the other checks,
+and ``make checks-faults CHECK_STAGE=route`` runs it on four bad copies of the
+models (a pin removed, the arcs of a pin removed, a setup arc 500 ps late, a
+file cut short).
 
 Outline and orientation
 -----------------------
 
 The die is 183.654 um east to west and 123.120 um north to south. The core is
-inset by 2.16 um on every side, and the pins lie on the die edge. The block
-uses every layer from M1 to M9 inside its outline, so the top routes no signal
-and no supply over it.
+inset by 2.16 um on every side, and the pins lie on the die edge.
 
 The block is placed on the top's row and site grid. An origin whose x is a
 multiple of 1.728 um and whose y is a multiple of 2.16 um also puts the pins on
@@ -60,84 +103,280 @@ the top's M4, M5 and M7 tracks. The orientations N, FN, S and FS keep every pin
 on its layer across its edge. The block must not be turned by 90 degrees, since
 its west and east pins lie on M4, which runs east to west.
 
+Keep-outs
+---------
+
+The abstract obstructs every metal layer from M1 to M9, and the threshold
+implant layers, over the whole outline. The top routes no signal and no supply
+over the block, and reaches its supply only at the M9 pins. The core is inset
+by 2.16 um, so no cell of the block lies within 2.16 um of its edge.
+
+The M9 obstruction covers the supply pins as well. Whether the top's power grid
+tool joins pins that lie under their own block's obstruction was not tried.
+
 Pins
 ----
 
-Each group lies in a range of one edge, in bit order. The exact positions are
-those of the routed layout, and the ranges are given from the die's lower left
-corner in its N orientation.
+The signal pins below are those of the routed layout of R5, with positions from
+the die's lower left corner in its N orientation: y on the west and east edges,
+x on the north and south edges. The table is printed by ``make pin-table``,
+which runs ``scripts/pin_table.py`` on the routed DEF. A bus whose bits follow
+each other along its edge is given as one row with its pitch. The buses of the
+register port and the scan ports are not in bit order, and their bits are
+listed after the table. Each pin is 0.024 um wide on M5 and M4 and 0.032 um on
+M7, and reaches 0.084 um into the die on M4 and M5 and 0.069 um on M7.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - ports
+   * - pins
+     - direction
      - edge
-     - range along the edge (um)
      - layer
-   * - sample input
-     - ``smp_in_valid``, ``smp_in_data``
-     - west
-     - 52.040 to 118.960 (y)
-     - M4
-   * - OFDM output
-     - ``ofdm_out_valid``, ``ofdm_out_data``
+     - position (um)
+     - pitch (um)
+     - order along the edge
+   * - ``scq_out_valid``
+     - output
      - east
-     - 63.560 to 118.960 (y)
      - M4
-   * - SC-QAM output
-     - ``scq_out_valid``, ``scq_out_tag``, ``scq_out_data``
+     - 51.756
+     - 
+     - 
+   * - ``scq_out_tag[1:0]``
+     - output
      - east
-     - 4.160 to 59.560 (y)
      - M4
-   * - clocks
-     - ``clk_dsp``, ``clk_cfg``
+     - 51.852 to 51.948
+     - 0.096
+     - bit 0 first
+   * - ``scq_out_data[31:0]``
+     - output
+     - east
+     - M4
+     - 52.044 to 55.020
+     - 0.096
+     - bit 0 first
+   * - ``ofdm_out_valid``
+     - output
+     - east
+     - M4
+     - 63.564
+     - 
+     - 
+   * - ``ofdm_out_data[31:0]``
+     - output
+     - east
+     - M4
+     - 63.660 to 66.636
+     - 0.096
+     - bit 0 first
+   * - ``cfg_addr[11:0]``
+     - input
      - north
-     - 112.588 to 116.588 (x)
-     - M5 or M7
-   * - register port and resets
-     - ``rst_dsp_n``, ``rst_cfg_n``, ``cfg_*``
+     - M5, M7
+     - 49.260 to 72.396
+     - 
+     - not in bit order
+   * - ``cfg_wdata[31:0]``
+     - input
      - north
-     - 49.248 to 111.588 (x)
-     - M5 or M7
-   * - scan
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - M5, M7
+     - 49.296 to 64.620
+     - 
+     - not in bit order
+   * - ``cfg_rdata[31:0]``
+     - output
+     - north
+     - M5, M7
+     - 60.108 to 64.236
+     - 
+     - not in bit order
+   * - ``cfg_we``
+     - input
+     - north
+     - M5
+     - 62.604
+     - 
+     - 
+   * - ``rst_cfg_n``
+     - input
+     - north
+     - M5
+     - 70.860
+     - 
+     - 
+   * - ``cfg_req``
+     - input
+     - north
+     - M5
+     - 70.956
+     - 
+     - 
+   * - ``cfg_ack``
+     - output
+     - north
+     - M5
+     - 71.436
+     - 
+     - 
+   * - ``rst_dsp_n``
+     - input
+     - north
+     - M7
+     - 73.744
+     - 
+     - 
+   * - ``clk_cfg``
+     - input
+     - north
+     - M5
+     - 112.620
+     - 
+     - 
+   * - ``clk_dsp``
+     - input
+     - north
+     - M7
+     - 112.656
+     - 
+     - 
+   * - ``scan_in[15:0]``
+     - input
      - south
-     - 51.248 to 179.494 (x)
-     - M5 or M7
+     - M5, M7
+     - 51.276 to 172.048
+     - 
+     - not in bit order
+   * - ``scan_out[15:0]``
+     - output
+     - south
+     - M5, M7
+     - 51.344 to 174.444
+     - 
+     - not in bit order
+   * - ``scan_en``
+     - input
+     - south
+     - M5
+     - 91.788
+     - 
+     - 
+   * - ``scan_mode``
+     - input
+     - south
+     - M7
+     - 91.792
+     - 
+     - 
+   * - ``smp_in_valid``
+     - input
+     - west
+     - M4
+     - 52.044
+     - 
+     - 
+   * - ``smp_in_data[23:0]``
+     - input
+     - west
+     - M4
+     - 52.140 to 54.348
+     - 0.096
+     - bit 0 first
+
+``cfg_addr[11:0]`` by bit, position along its edge in um:
+
+0: 49.260 M5, 1: 50.988 M5, 2: 54.672 M7, 3: 52.752 M7, 4: 70.800 M7, 5: 70.672 M7, 6: 71.532 M5, 7: 70.572 M5, 8: 72.208 M7, 9: 72.300 M5, 10: 72.396 M5, 11: 72.336 M7
+
+``cfg_wdata[31:0]`` by bit, position along its edge in um:
+
+0: 61.584 M7, 1: 57.804 M5, 2: 55.116 M5, 3: 57.900 M5, 4: 57.488 M7, 5: 57.420 M5, 6: 57.360 M7, 7: 56.080 M7, 8: 64.620 M5, 9: 55.952 M7, 10: 59.280 M7, 11: 49.296 M7, 12: 49.356 M5, 13: 49.424 M7, 14: 49.452 M5, 15: 49.548 M5, 16: 49.552 M7, 17: 49.644 M5, 18: 49.680 M7, 19: 49.740 M5, 20: 49.808 M7, 21: 49.836 M5, 22: 49.932 M5, 23: 53.196 M5, 24: 50.192 M7, 25: 53.520 M7, 26: 56.976 M7, 27: 55.596 M5, 28: 49.936 M7, 29: 50.028 M5, 30: 50.064 M7, 31: 50.124 M5
+
+``cfg_rdata[31:0]`` by bit, position along its edge in um:
+
+0: 64.140 M5, 1: 63.468 M5, 2: 64.044 M5, 3: 62.700 M5, 4: 64.016 M7, 5: 62.864 M7, 6: 64.144 M7, 7: 63.852 M5, 8: 64.236 M5, 9: 63.948 M5, 10: 63.564 M5, 11: 61.932 M5, 12: 60.204 M5, 13: 62.352 M7, 14: 60.396 M5, 15: 61.836 M5, 16: 60.300 M5, 17: 60.492 M5, 18: 60.176 M7, 19: 60.432 M7, 20: 61.548 M5, 21: 60.972 M5, 22: 60.304 M7, 23: 61.068 M5, 24: 62.480 M7, 25: 63.888 M7, 26: 63.504 M7, 27: 61.968 M7, 28: 60.108 M5, 29: 61.164 M5, 30: 62.096 M7, 31: 60.560 M7
+
+``scan_in[15:0]`` by bit, position along its edge in um:
+
+0: 51.276 M5, 1: 51.372 M5, 2: 51.564 M5, 3: 51.660 M5, 4: 72.012 M5, 5: 89.100 M5, 6: 97.452 M5, 7: 107.280 M7, 8: 119.052 M5, 9: 125.388 M5, 10: 130.380 M5, 11: 141.968 M7, 12: 152.464 M7, 13: 164.556 M5, 14: 172.048 M7, 15: 51.472 M7
+
+``scan_out[15:0]`` by bit, position along its edge in um:
+
+0: 51.344 M7, 1: 51.468 M5, 2: 51.600 M7, 3: 52.240 M7, 4: 74.316 M5, 5: 96.656 M7, 6: 102.732 M5, 7: 114.156 M5, 8: 127.760 M7, 9: 129.424 M7, 10: 145.548 M5, 11: 152.268 M5, 12: 171.792 M7, 13: 172.332 M5, 14: 174.444 M5, 15: 71.724 M5
+
+The sample input, the OFDM output and the SC-QAM output are each placed in bit
+order at the pitch of 0.096 um, and span 2.3 to 3.3 um of their edge. The
+specification's Floorplan section gives the range in which each group may lie.
+The placer put the sample input and the OFDM output at the lower ends of their
+ranges, and the SC-QAM output 47.6 um up its range of 4.160 to 59.560 um. The
+register-port and scan pins are constrained to their ranges alone, in no order,
+so the placer put each near its logic.
 
 Supplies
 --------
 
-The supply pins are the block's vertical M9 straps, 1.6 um wide, which run
-over the whole core height (y 2.151 to 120.969 um). Each net has a strap every
-10.8 um, and the two nets alternate 5.4 um apart.
+The supply pins are the block's vertical M9 straps, which run over the core
+height. Each net has a strap every 10.8 um, and the two nets alternate 5.4 um
+apart. The table is printed by the same ``make pin-table`` from the routed DEF
+of R5.
 
 .. list-table::
    :header-rows: 1
 
    * - net
+     - layer
      - straps
-     - centre of the first strap (x, um)
+     - width (um)
+     - first centre x (um)
      - pitch (um)
-   * - ``VSS``
-     - 17
-     - 4.16
-     - 10.8
+     - y (um)
    * - ``VDD``
+     - M9
      - 16
-     - 9.56
-     - 10.8
+     - 1.600
+     - 9.560
+     - 10.800
+     - 2.151 to 120.969
+   * - ``VSS``
+     - M9
+     - 17
+     - 1.600
+     - 4.160
+     - 10.800
+     - 2.151 to 120.969
 
 The top feeds every strap. Its own M9 straps are continued from the block's
-straps at the north and south edges, or lie on them with the same net.
+straps, or lie on them with the same net.
 
-The static IR drop of the block is held to 2% of the supply on each rail,
-from its M9 pins to any cell. This is the block's share of the chip's budget. The drop of the top's grid up to the pins
-adds to it, so the top keeps its own drop within the chip's budget less 2%.
-The block's analysis takes 3 mW for each of the seven banks and 5 mW for the
-coefficient store. The power of the standard cells, from the activity of the
-testbench's workload run, is not measured yet.
+The supply is 0.70 V at the typical corner, where sign-off judges power and
+drop. In R5 the block drew 76.2 mW on the testbench's workload, of which 48.9
+mW in the memories and 1.1 mW of leakage, which is 108.9 mA through each rail.
+The static drop from the M9 pins to any cell was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop in the block (R5)
+     - share of the supply
+     - left within 2% (14.0 mV)
+   * - ``VDD``
+     - 12.4 mV
+     - 1.77%
+     - 1.6 mV
+   * - ``VSS``
+     - 12.5 mV
+     - 1.79%
+     - 1.5 mV
+
+The analysis feeds every M9 pin at the full supply, so any drop of the top's
+grid up to the pins adds to these figures. Where the 2% limit holds for the
+block and the top together, the top may drop at most 1.6 mV on ``VDD`` and 1.5
+mV on ``VSS`` at the block's pins, at 108.9 mA a rail. The share of the chip's
+budget that each level takes is not agreed yet. The memories' power is that of
+the kit's typical-only views with the figures of the specification's Floorplan
+section added (3 mW for each of the seven banks and 5 mW for the coefficient
+store), so the current and the drop are estimates.
 
 Clocks
 ------
@@ -164,19 +403,105 @@ Clocks
 
 The two clocks are asynchronous. Every crossing inside the block goes through
 its own synchronizers, so the top needs no phase relation between them. Both
-clock pins sit on the north edge above the west end of the lane array, where the
-block's clock trees start. The uncertainties are the block's allowance for the
-jitter of the clocks that the top delivers.
+clock pins sit on the north edge, at x 112.620 um (``clk_cfg``, M5) and
+112.656 um (``clk_dsp``, M7), above the spine just west of the lane array,
+where the block's clock trees start. The uncertainties are the block's
+allowance for the jitter of the clocks that the top delivers.
+
+``make clock-report`` gives the insertion delay of each clock from its pin to
+the sink pins, with the constraints' ``BUFx2_ASAP7_75t_L`` driving the clock
+pin, with derates and the flow's own parasitics. The skew is the spread of the
+late arrivals. The figures of R5 and of the views run are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - sinks
+     - late arrival, least / mean / most (ps)
+     - early arrival, least (ps)
+     - skew (ps)
+   * - ``clk_dsp``, registers
+     - SS
+     - 11,342
+     - 214.6 / 227.8 / 250.8
+     - 180.3
+     - 36.2
+   * - ``clk_dsp``, memories
+     - SS
+     - 8
+     - 241.4 / 248.0 / 254.4
+     - 204.1
+     - 13.0
+   * - ``clk_cfg``, registers
+     - SS
+     - 83
+     - 147.6 / 149.9 / 151.4
+     - 123.2
+     - 3.8
+   * - ``clk_dsp``, registers
+     - FF
+     - 11,342
+     - 125.8 / 134.6 / 152.7
+     - 106.5
+     - 26.9
+   * - ``clk_dsp``, memories
+     - FF
+     - 8
+     - 144.5 / 149.9 / 156.0
+     - 124.3
+     - 11.5
+   * - ``clk_cfg``, registers
+     - FF
+     - 83
+     - 87.6 / 89.7 / 91.8
+     - 74.7
+     - 4.3
+
+The models carry the tree as clock tree paths, and the port budgets count from
+the mean arrival at the registers, midway between early and late. Both are given
+below from the pin itself, with no driver, as the top sees them (views run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival at the registers (ps)
+     - clock tree path in the model, least to most, at a sharp edge (ps)
+     - shortest period in the model (ps)
+   * - ``clk_dsp``
+     - SS
+     - 196.6
+     - 179.0 to 229.4
+     - 909.6
+   * - ``clk_cfg``
+     - SS
+     - 125.4
+     - 118.9 to 131.0
+     - 623.5
+   * - ``clk_dsp``
+     - FF
+     - 118.5
+     - 106.7 to 142.5
+     - 501.3
+   * - ``clk_cfg``
+     - FF
+     - 77.1
+     - 73.2 to 81.5
+     - 374.8
+
+The top balances its own clock tree against the mean arrival of the corner it
+times.
 
 Port timing
 -----------
 
 Every port budget counts from the mean arrival of its clock at the block's
-rising-edge registers, not from the clock pin. The constraints refer each port
-delay to the register clock pin whose arrival lies nearest that mean once the
-clock tree is built. The top therefore times a path into or out of the block
-against its clock at the block's pin plus the block's mean insertion delay,
-which ``make clock-report`` prints for the routed layout.
+rising-edge registers, not from the clock pin. The top therefore times a path
+into or out of the block against its clock at the block's pin plus the mean
+arrival above.
 
 .. list-table::
    :header-rows: 1
@@ -213,22 +538,167 @@ which ``make clock-report`` prints for the routed layout.
 The minimum delays are zero, so hold at the ports is met inside the block. Every
 output comes from a register. The constraints assume that each input is driven
 by a ``BUFx2_ASAP7_75t_L`` and that each output carries 5 fF. A longer wire or a
-larger load is buffered on the top's side.
+larger load is buffered on the top's side. The hold slack of the register port's
+inputs at the fast corner is 6.5 ps in R5, and it counts the delay of the
+assumed driver. In a trial of the views run with no driver at the inputs, it
+was -5.5 ps at the worst register-port input and -1.0 ps at ``scan_in[0]``. The top's path from
+its launching register to such a pin must therefore take at least as long as
+the assumed driver alone.
+
+The models carry the arcs below (views run). Setup and hold are the largest
+over the group, at a sharp clock edge and behind the assumed driver. Clock to
+output is the longest and the shortest, with the top's 5% derate on the
+model's delays, into 5 fF. The slack is that of the group's worst port against
+its budget, read through the model by ``make views-check``, beside the block's
+own figure in sign-off (R5). The scan ports are shown with their hold in the
+functional mode alone, since the shift mode has no model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - corner
+     - setup (ps)
+     - hold (ps)
+     - clock to output (ps)
+     - setup slack, model / R5 (ps)
+     - hold slack, model / R5 (ps)
+   * - sample input
+     - SS
+     - 126.2
+     - 124.3
+     -
+     - 244.6 / 223.5
+     - 67.0 / 45.8
+   * - OFDM output
+     - SS
+     -
+     -
+     - 286.2 to 394.4
+     - 322.2 / 339.9
+     - 81.6 / 99.3
+   * - SC-QAM output
+     - SS
+     -
+     -
+     - 287.4 to 355.2
+     - 311.4 / 329.1
+     - 82.8 / 100.6
+   * - register port inputs
+     - SS
+     - 126.7
+     - 90.8
+     -
+     - 2,590.7 / 2,576.3
+     - 42.6 / 24.5
+   * - register port outputs
+     - SS
+     -
+     -
+     - 251.0 to 385.4
+     - 2,590.0 / 2,601.5
+     - 117.6 / 128.6
+   * - ``scan_in``
+     - SS
+     -
+     - 148.0
+     -
+     -
+     - 56.6 / 35.0
+   * - ``scan_out``
+     - SS
+     -
+     -
+     - from 288.2
+     -
+     - 83.6 / 101.6
+   * - sample input
+     - FF
+     - 48.9
+     - 89.0
+     -
+     - 401.2 / 389.8
+     - 22.7 / 11.2
+   * - OFDM output
+     - FF
+     -
+     -
+     - 161.6 to 215.1
+     - 423.4 / 433.7
+     - 35.1 / 45.2
+   * - SC-QAM output
+     - FF
+     -
+     -
+     - 162.9 to 197.2
+     - 391.3 / 401.5
+     - 36.4 / 46.5
+   * - register port inputs
+     - FF
+     - 50.2
+     - 62.7
+     -
+     - 2,719.2 / 2,711.9
+     - 16.0 / 6.5
+   * - register port outputs
+     - FF
+     -
+     -
+     - 141.3 to 199.7
+     - 2,727.4 / 2,733.6
+     - 56.2 / 62.1
+   * - ``scan_in``
+     - FF
+     -
+     - 95.2
+     -
+     -
+     - 24.2 / 11.4
+   * - ``scan_out``
+     - FF
+     -
+     -
+     - from 162.3
+     -
+     - 35.8 / 45.8
+
+Sign-off refers each port delay to one register whose clock arrival lies
+nearest the mean, with that register's late or early arrival and its derate,
+while the models are timed against the mean arrival itself. The two readings
+differ by up to 22 ps on inputs, where the models read the better slack, and by
+up to 18 ps on outputs, where sign-off does. A flat timing of the layout against
+the mean arrival, made as a trial in the views run, agreed with the models
+within 2 ps on the sample input and the OFDM output at SS. The flow's own
+timer chooses another reference register for the outputs than sign-off, and
+its port figures in ``chz_ss_ports.txt`` and ``chz_ff_ports.txt`` lie up to
+33 ps below sign-off's there. The smallest margins at the ports are the hold
+slacks of the register port's inputs and of ``scan_in`` at the fast corner, 6.5
+and 11.4 ps in R5.
 
 The resets are asynchronous. Each reset pin reaches the first stage of its
 synchronizer within one ``clk_dsp`` period, and that path has no hold
-requirement. ``scan_en`` and ``scan_mode`` are static in each mode and are not
-timed.
+requirement. The models carry setup and hold arcs for both reset pins, because
+the model writer leaves out exceptions that name their end points, such as the
+bound on that path, and the top does not judge them. ``scan_en`` and
+``scan_mode`` are static in each mode, are not timed and carry no arc.
 
 Resets
 ------
 
 ``rst_dsp_n`` and ``rst_cfg_n`` are active low and independent. Either may be
 asserted at any time, and each must be held for at least three cycles of its
-clock, with that clock running. Assertion and release both pass through two
-flip-flops of the domain's clock before they act. The effect of each reset
-alone is given in the specification's Clocks and resets section, and the
-register-port outcomes in the Interface document's section Where requests meet.
+clock, with that clock running (3 ns for ``rst_dsp_n``, 15 ns for
+``rst_cfg_n``). Assertion and release both pass through two flip-flops of the
+domain's clock before they act. The effect of each reset alone is given in the
+specification's Clocks and resets section, and the register-port outcomes in the
+Interface document's section Where requests meet.
+
+At power-up both clocks run, both resets are asserted together for at least
+their three cycles, and both are released. The order of release does not
+matter, since a register-port request made during ``rst_dsp_n`` is acknowledged
+after its release. Software then loads every word of the coefficient store that
+it uses, because the store is not cleared by any reset, writes the
+configuration registers and sets the path enables last.
 
 At integration this means:
 
@@ -246,16 +716,49 @@ At integration this means:
 In test mode (``scan_mode`` high) each reset pin acts on its domain directly,
 without the synchronizer.
 
+Sample input
+------------
+
+The tuner must keep the input within the specification's Input limits, because
+the block cannot refuse a sample. ``smp_in_valid`` is never high in two
+consecutive cycles of ``clk_dsp``, and any 1,250 consecutive cycles hold at most
+512 samples. The buffers and rings are sized for these limits and no more, and
+the input has no back-pressure. The worst pattern that they allow is bursts of
+512 samples in alternate cycles, then 226 idle cycles.
+
 Scan
 ----
 
 The block has 16 scan chains of scan flops. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 are clocked by ``clk_dsp`` and hold 755 or 756
-flops each, and chain 15 is clocked by ``clk_cfg`` and holds 79. The scan flops
-have only an inverted output, so the data is inverted at every flop. The chains
-are stitched by location at every placement, so the order changes with the
-layout, and ``scan_chains.txt`` of the same run is handed over with the
-netlist.
+``scan_out[i]``. The scan flops have only an inverted output, so the data is
+inverted at every flop, and ``scan_out`` gives the data of ``scan_in`` inverted
+when a chain has an odd number of inversions on its way. The chains are stitched
+by location at every placement, so the order changes with the layout, and
+``chz_scan_chains.txt`` of the same run is handed over with the netlist. That
+file lists the flops of each chain in shift order from ``scan_in``, and its
+writer traced every link of every chain through the routed netlist, across
+buffers and inverters. The scan shift check simulated all 16 chains of the
+routed netlist of R5 without a wrong bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (views run)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 12
+     - ``clk_dsp``
+     - 756
+     - true
+   * - 13, 14
+     - ``clk_dsp``
+     - 755
+     - inverted
+   * - 15
+     - ``clk_cfg``
+     - 79
+     - inverted
 
 .. list-table::
    :header-rows: 1
@@ -274,18 +777,42 @@ netlist.
      - 10 ns on both
 
 ``scan_en`` is also the test input of every clock gate, so all gates are open
-while the chains shift. The reset and register-port synchronizers are in no
-chain.
+while the chains shift. ``scan_mode`` takes each reset pin past its
+synchronizer, so the tester controls the resets directly. The reset and
+register-port synchronizers are in no chain. ``scan_en`` and ``scan_mode`` are
+held low in functional mode. ``scan_out`` has no defined value outside test
+mode, since the chains end on flip-flops without reset.
+
+Spare cells
+-----------
+
+Reserved for the spare cells, which a later change of the layout adds. This
+section will give their kinds, places and hook-up.
+
+Estimates
+---------
+
+The memories have only the kit's typical views. Their timing at SS and FF is
+that view with a 10% derate, and their power is that view's with the figures of
+the specification added. Every figure that rests on them is therefore an estimate:
+
+- the timing of every path to or from a memory, in the block's figures and in
+  the timing models, wherever such a path binds (the path that binds setup in
+  R5 runs through the rotator and reaches no memory),
+- the block's power and current, 76.2 mW and 108.9 mA a rail, and the static
+  drop of 1.77% and 1.79% that follows from them (R5).
 
 What the top provides
 ---------------------
 
 - ``clk_dsp`` at 1.0 GHz and ``clk_cfg`` at 200 MHz, each running whenever its
-  reset is asserted, with jitter within the block's clock uncertainty.
-- ``VDD`` and ``VSS`` on every M9 strap, within its share of the IR-drop
-  budget.
-- Sample input within the specification's Input limits section, valid-only
-  and without back-pressure.
+  reset is asserted, with jitter within the block's clock uncertainty, and a
+  tree balanced to the mean clock arrival of each corner. The top's timing
+  applies the block's uncertainties and a 5% derate to the models' delays.
+- ``VDD`` and ``VSS`` on every M9 strap, with a drop at the pins within the
+  share of the IR-drop budget above.
+- Sample input within the input limits above, valid-only and without
+  back-pressure.
 - A register-port requester that follows the handshake of the Interface
   document's Register port section.
 - ``scan_en`` and ``scan_mode`` held low in functional mode, and a test
