@@ -89,7 +89,9 @@ pin that the abstract and a model do not share, on a port with no arc and on a
 missed budget. ``make checks CHECK_STAGE=route`` runs it with the other checks,
 and ``make checks-faults CHECK_STAGE=route`` runs it on four bad copies of the
 models (a pin removed, the arcs of a pin removed, a setup arc 500 ps late, a
-file cut short).
+file cut short). The check's script also ran in OpenROAD on the models of the
+views run, which groups the bits of a bus in the models, and gave the same
+figures.
 
 Outline and orientation
 -----------------------

@@ -84,7 +84,9 @@ foreach mterm [$master getMTerms] {
 foreach corner $corners {
   set library [dict get $libraries $corner]
   set pins {}
+  # a timer that groups the bits of a bus lists the bus as a pin of its own
   foreach port [get_lib_pins $library/chz/*] {
+    if {[$port is_bus]} continue
     dict set pins [get_name $port] [get_property $port direction]
   }
   dict for {pin direction} $abstract_pins {
@@ -105,9 +107,9 @@ foreach corner $corners {
 foreach corner $corners {
   set carried {}
   foreach arc_set [[get_lib_cells [dict get $libraries $corner]/chz] timing_arc_sets] {
-    set from [get_name [$arc_set from]]
-    set to [get_name [$arc_set to]]
-    if {$from ne $to} {
+    set ends [lmap port [list [$arc_set from] [$arc_set to]] {expr {$port in {NULL {}} ? "" : [get_name $port]}}]
+    lassign $ends from to
+    if {$from ne "" && $to ne "" && $from ne $to} {
       dict set carried $from 1
       dict set carried $to 1
     }
@@ -128,7 +130,7 @@ if {$failures} {
 }
 
 # the block as one cell of a top, with the top's clocks at its pins
-set block [odb::dbBlock_create [odb::dbChip_create [ord::get_db]] chz_top]
+set block [odb::dbBlock_create [odb::dbChip_create [ord::get_db] [ord::get_db_tech]] chz_top]
 set instance [odb::dbInst_create $block $master u_chz]
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
