@@ -28,6 +28,10 @@ from that layout before release.
        pin-table`` on commit 0e32067, with the routed layout of R5 taken as
        the flow's results
 
+``make views`` in a fresh clone of commit 3ca1352, from synthesis on, gave the
+same netlist, timing models, chain order and port figures as the views run,
+and parasitics that differ only in their header.
+
 Hand-off views
 --------------
 
