@@ -68,6 +68,7 @@ export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/chz_shift.sdc
 # the whole tree is built of one strong buffer, which keeps it to few levels and its
 # insertion delay short at the slow corner
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_LEAF_BUF = BUFx12f_ASAP7_75t_L
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -30,7 +30,12 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# memory clock pins onto the nearest register leaf
+# memory clock pins onto leaf buffers of their own
+# each memory pin loads as much as 50 register clock pins, so on a shared leaf it set the
+# worst register slew of the block. its buffer hangs beside the nearest register leaf
+# buffer, on the same parent net, so the memory keeps the arrival of the registers there.
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_LEAF_BUF) 0]]
+set memory_index 0
 foreach entry $::memory_clock_pins {
   lassign $entry memory_pin root
   lassign [pin_center $memory_pin] memory_x memory_y
@@ -63,10 +68,30 @@ foreach entry $::memory_clock_pins {
   if {$best_net eq ""} {
     utl::error FLW 932 "no register leaf of $root for [[$memory_pin getInst] getName]"
   }
-  $memory_pin connect $best_net
-  utl::info FLW 933 "[[$memory_pin getInst] getName] clock on [$best_net getName],\
+
+  # the leaf's parent net, or the leaf itself where it is the root
+  set parent $best_net
+  if {[$best_net getName] ne $root} {
+    foreach iterm [$best_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_memory_$memory_index"]
+  $buffer setLocation $memory_x $memory_y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block "clknet_memory_$memory_index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $memory_pin connect $leaf
+  utl::info FLW 933 "[[$memory_pin getInst] getName] clock on a leaf of its own from [$parent getName],\
     [format %.1f [ord::dbu_to_microns $best_distance]] um from its nearest register"
+  incr memory_index
 }
+global_connect
 
 # constraints again, with the tree built
 # port delays count from the mean arrival at the registers, which at_mean_arrival now
