@@ -20,7 +20,7 @@ LANE_LOAD_DIR ?= $(CHECKS_DIR)/lane_load
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
 
-.PHONY: checks checks-faults slvt-share scan-shift four-state four-state-rtl four-state-netlist lane-load
+.PHONY: checks checks-faults slvt-share scan-shift scan-report four-state four-state-rtl four-state-netlist lane-load
 .NOTPARALLEL: checks checks-faults
 
 checks: slvt-share scan-shift four-state lane-load
@@ -71,6 +71,10 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) FORCE
 	@$(call CHECK_SIMULATE,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log,-f $(SCAN_DIR)/chains.f); \
 	python3 scripts/scan_shift.py judge --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 		--log $(SCAN_DIR)/sim.log --status $$?
+
+# scan links across clock leaves and gates, and the hold buffers on them
+scan-report: $(SCAN_NETLIST) $(SCAN_CHAINS) FORCE
+	@python3 scripts/scan_report.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
 
 # four-state simulation from reset, RTL and synthesized netlist
 four-state-rtl: $(FOUR_STATE_RTL) FORCE
