@@ -66,9 +66,14 @@ export TIMING_SDC_FILE = $(PROJECT_DIR)/constraints/chz_func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/chz_shift.sdc
 
 # the whole tree is built of one strong buffer, which keeps it to few levels and its
-# insertion delay short at the slow corner
+# insertion delay short at the slow corner. leaves are sized by the tree builder's own slew
+# aim, which packs at most 64 register clock pins of one clock gate, so no cluster size or
+# span is set. a given size of 64 fills every leaf to it regardless of span, which cost
+# 23 ps of setup at the tree stage.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export CTS_LEAF_BUF = BUFx12f_ASAP7_75t_L
+
+# each memory clock pin gets a leaf buffer of its own in the hook
+export CTS_MEMORY_BUF = BUFx12f_ASAP7_75t_L
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

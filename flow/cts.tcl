@@ -34,7 +34,7 @@ proc pin_center {iterm} {
 # each memory pin loads as much as 50 register clock pins, so on a shared leaf it set the
 # worst register slew of the block. its buffer hangs beside the nearest register leaf
 # buffer, on the same parent net, so the memory keeps the arrival of the registers there.
-set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_LEAF_BUF) 0]]
+set leaf_master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUF)]
 set memory_index 0
 foreach entry $::memory_clock_pins {
   lassign $entry memory_pin root
