@@ -307,6 +307,114 @@ returns either the value from before the reset or the value after it.
 flight when it is asserted may or may not have taken effect in ``clk_dsp``, and
 is not acknowledged.
 
+**Clock tree.** Each clock is buffered from its pin on the north edge to the
+registers by a tree of one cell, ``BUFx12f`` (LVT). The tree is built at the
+slow corner with its wires priced on M5, and the global router gives clock
+nets M4 to M7, whose resistance of 12 to 20 ohm/um is about half that of M2
+and M3. In the routed layout the nets above the leaves run 84% of their length
+on M4 to M7 and the leaf nets about half, since they reach their pins on M2 and
+M3. The tree keeps the clock gates that the RTL places, and every register
+stays below its own gate. The groups are counted from the placed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - clock pins
+     - clock gates
+     - flops under a gate
+     - flops without a gate
+   * - ``clk_dsp``
+     - 11,342 and 8 memories
+     - 80
+     - 8,648
+     - 2,694
+   * - ``clk_cfg``
+     - 83
+     - 2
+     - 77
+     - 6
+
+The seven lane-pair gates clock 636 flops each, seven more gates clock 92 to
+384, and the other 66 clock 64 or fewer (30 of them exactly 32). A leaf buffer
+drives the flops of one gate, or of no gate, that lie close together. The tree
+builder sizes the leaves by its own slew aim of 37.5 ps at the slow corner,
+which packs at most 64 clock pins, and no cluster size or span is set. A
+given size of 64 fills every leaf to that count whatever its span, and cost
+23 ps of setup slack at the tree stage. A stronger leaf cell (``BUFx16f``) also
+packs fuller leaves at the same aim, and cost 10 ps at global route, so the
+leaves stay ``BUFx12f``. The densest leaves are 10 to 15 um across. Sparse groups of 32 flops keep one leaf up to about 45 um across,
+since their few pins keep the slew low and a split would add scan links across
+leaves.
+
+The slew at a leaf follows from its load. A clock pin of ``SDFHx1`` is
+0.49 fF, and the leaf wire adds about 0.11 fF a pin, so a full leaf of 64 pins
+is 38 fF. The output transition of ``BUFx12f`` at TT is about 3.7 ps plus
+0.72 ps/fF, which gives 31 ps, and the resistance of the leaf wire adds 2 to
+3 ps at the farthest pin. A full leaf is therefore about 34 ps at TT, against
+the kit's limit of 60 ps and the block's aim of 50 ps.
+
+The memory clock pins leave the clock net while the tree is built, since the
+tree builder would otherwise give the memories a tree of their own, clocked
+well before their registers. A memory clock pin is 25 fF, as much as 51
+register pins. Hung afterwards on a register leaf of 50 flops, as in run R5, it
+took that leaf to 58 fF and 55 ps at TT, the worst register slew of the block.
+Each memory clock pin therefore gets a ``BUFx12f`` of its own, placed at the pin
+and driven from the parent net of the nearest register leaf, so that the memory
+is clocked close to the registers around it.
+
+Every ``clk_dsp`` register is six or seven cells from the clock pin, counting
+the clock gate of a gated flop as one of them. At the slow corner a stage takes
+20 to 45 ps with its load, about 33 ps on average with the 5% late derate, so
+the insertion delay is expected at about 230 ps. The tree builder balances the
+branches, those behind gates too, to about 16 ps at the slow corner, and the
+routed wires add a few ps, so the skew is expected at 15 to 25 ps. ``make
+clock-report`` gave these figures, in ps, on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - insertion, least
+     - mean
+     - most
+     - skew
+   * - ``clk_dsp``, registers
+     - slow
+     - 224.4
+     - 233.5
+     - 244.9
+     - 20.5
+   * - ``clk_dsp``, memories
+     - slow
+     - 230.1
+     - 237.1
+     - 245.4
+     - 15.3
+   * - ``clk_cfg``, registers
+     - slow
+     - 124.8
+     - 134.2
+     - 135.5
+     - 10.7
+   * - ``clk_dsp``, registers
+     - fast
+     - 132.8
+     - 139.7
+     - 148.6
+     - 15.7
+   * - ``clk_cfg``, registers
+     - fast
+     - 76.6
+     - 78.3
+     - 79.0
+     - 2.4
+
+The worst register clock slew at TT was 33.4 ps in the sign-off timing. A
+scan link between two leaves can need hold buffers against their skew, so the
+scan chains follow the clock gates (see Test).
+
 Floorplan
 ---------
 
@@ -603,13 +711,50 @@ the stitching connects each output to the last flop of its chain instead.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A chain never mixes the two
 clock domains, so the ``clk_cfg`` flops form chain 15 and the ``clk_dsp``
-flops are shared evenly among the other 15. The ``clk_dsp`` flops are sorted
-from west to east into 15 vertical strips of equal count. A chain climbs the
-west half of its strip and returns down the east half, so that both of its ends
-lie near the scan pins on the south edge. The scan flop has only an inverted
+flops are shared evenly among the other 15. The scan flop has only an inverted
 output, so the data is inverted at every flop of a chain. The placement writes
 the chain order, with the position and clock of each flop, to
 ``scan_chains.txt`` beside its results.
+
+The flops are ordered one clock gate at a time, so that a chain passes through
+the flops of one leaf of the clock tree before it moves on (see Clocks and
+resets). The flops without a gate form one more group. The walk starts at the
+west end of the scan pins and takes next the group whose nearest flop lies
+nearest the end of the walk so far. Within a group the flops are halved at the
+median of the longer side of their bounding box, nearer half first, down to
+regions of at most 16 flops, and each region is walked nearest flop first. The
+``clk_dsp`` walk is then cut into the 15 chains, and chain 15 is ordered in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed layout
+     - chains in strips (R5)
+     - chains by clock gate
+   * - scan links
+     - 11,401
+     - 11,401
+   * - links across clock gates
+     - 3,081
+     - 82
+   * - links across leaves
+     - 4,427
+     - 1,750
+   * - hold buffers at scan inputs
+     - 2,439
+     - 279
+   * - hold buffers in all
+     - 4,788
+     - 2,237
+   * - cells
+     - 50,163
+     - 47,503
+
+``make scan-report CHECK_STAGE=route`` counts these. A hold buffer counts at a
+scan input when it lies on the buffers between the scan input and the output
+that drives it. No link inside one leaf needed a hold buffer, and 240 of the
+1,750 links across leaves did.
 
 In shift mode both clocks run at 10 ns, with ``scan_en`` and ``scan_mode``
 high. ``scan_en`` is also the test input of every clock gate, so all gates are
