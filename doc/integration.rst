@@ -253,9 +253,9 @@ The block has 16 scan chains of scan flops. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk_dsp`` and hold 755 or 756
 flops each, and chain 15 is clocked by ``clk_cfg`` and holds 79. The scan flops
 have only an inverted output, so the data is inverted at every flop. The chains
-are stitched by location at every placement, so the order changes with the
-layout, and ``scan_chains.txt`` of the same run is handed over with the
-netlist.
+are stitched by clock gate and location at every placement, so the order
+changes with the layout, and ``scan_chains.txt`` of the same run is handed over
+with the netlist.
 
 .. list-table::
    :header-rows: 1

@@ -690,8 +690,9 @@ Test
 The block has full scan. After the floorplan, every flip-flop except those of
 the synchronizers is replaced by a scan flop of the same drive (``SDFHx1`` to
 ``SDFHx3``), whose scan enable is ``scan_en``. The chains are stitched by
-location after the first global placement. The RTL ties ``scan_out`` low, and
-the stitching connects each output to the last flop of its chain instead.
+clock gate and location after the first global placement. The RTL ties
+``scan_out`` low, and the stitching connects each output to the last flop of
+its chain instead.
 
 .. list-table::
    :header-rows: 1
