@@ -31,7 +31,7 @@ proc pin_center {iterm} {
 }
 
 # memory clock pins onto leaf buffers of their own
-# each memory pin loads as much as 50 register clock pins, so on a shared leaf it set the
+# each memory pin loads as much as 51 register clock pins, so on a shared leaf it set the
 # worst register slew of the block. its buffer hangs beside the nearest register leaf
 # buffer, on the same parent net, so the memory keeps the arrival of the registers there.
 set leaf_master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUF)]
