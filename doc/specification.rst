@@ -343,9 +343,10 @@ which packs at most 64 clock pins, and no cluster size or span is set. A
 given size of 64 fills every leaf to that count whatever its span, and cost
 23 ps of setup slack at the tree stage. A stronger leaf cell (``BUFx16f``) also
 packs fuller leaves at the same aim, and cost 10 ps at global route, so the
-leaves stay ``BUFx12f``. The densest leaves are 10 to 15 um across. Sparse groups of 32 flops keep one leaf up to about 45 um across,
-since their few pins keep the slew low and a split would add scan links across
-leaves.
+leaves stay ``BUFx12f``. Leaves of 54 pins or more are 8.5 to 13.3 um across
+(the tenth and ninetieth percentiles). Sparse leaves of up to 48 pins reach
+47 um across, since their few pins keep the slew low and a split would add
+scan links across leaves.
 
 The slew at a leaf follows from its load. A clock pin of ``SDFHx1`` is
 0.49 fF, and the leaf wire adds about 0.11 fF a pin, so a full leaf of 64 pins
