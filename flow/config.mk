@@ -47,6 +47,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOORPLAN_DIR)/slice.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# spare cells go in after the main global placement, fixed, so that detailed placement and
+# every repair build around them
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7

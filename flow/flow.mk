@@ -9,7 +9,7 @@ FLOW_LEFS := $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a
              $(FLOW_KIT)/lef/fakeram7_128x64.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef
 FLOW_FLOORPLAN_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_swap.tcl macros.tcl pdn.tcl) \
   $(FLOW_WORK)/settings.sha
-FLOW_PLACE_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl)
+FLOW_PLACE_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl spares.tcl)
 LANES ?= 12
 FLOW_CORES ?= 8
 
@@ -68,12 +68,13 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.odb
 
-# floorplan, pin, macro and scan targets, and slice sites, on the placed design
+# floorplan, pin, macro and scan targets, slice sites and spare cells, on the placed design
 place-check: $(FLOW_RESULTS)/3_place.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --config $(FLOW_ROOT)/flow/config.mk \
 	  --floorplan $(FLOW_PLAN)/floorplan.json $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --start-def $(FLOW_RESULTS)/2_floorplan.odb.def --placed-def $(FLOW_RESULTS)/3_place.odb.def
 	python3 $(FLOW_ROOT)/flow/slice_report.py --sites $(FLOW_PLAN)/slice.csv --def $(FLOW_RESULTS)/3_place.odb.def
+	python3 $(FLOW_ROOT)/scripts/spare_cells.py --def $(FLOW_RESULTS)/3_place.odb.def $(addprefix --lef ,$(FLOW_LEFS))
 
 # later stages are redone only when the content of their inputs changes, which a hash
 # file beside each database records

@@ -7,6 +7,7 @@ CHECK_STAGE ?= place
 CHECK_LAYOUT := $(CHECKS_DIR)/$(CHECK_STAGE)
 
 SLVT_DEF ?= $(CHECK_LAYOUT)/chz.def
+SPARE_DEF ?= $(CHECK_LAYOUT)/chz.def
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/chz.v
 SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 SCAN_DIR ?= $(CHECKS_DIR)/scan_$(CHECK_STAGE)
@@ -20,10 +21,10 @@ LANE_LOAD_DIR ?= $(CHECKS_DIR)/lane_load
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
 
-.PHONY: checks checks-faults slvt-share scan-shift four-state four-state-rtl four-state-netlist lane-load
+.PHONY: checks checks-faults slvt-share spare-cells scan-shift four-state four-state-rtl four-state-netlist lane-load
 .NOTPARALLEL: checks checks-faults
 
-checks: slvt-share scan-shift four-state lane-load
+checks: slvt-share spare-cells scan-shift four-state lane-load
 
 four-state: four-state-rtl four-state-netlist
 
@@ -61,6 +62,10 @@ $(CELL_MODELS): scripts/cell_models.py
 # SLVT share of the standard cells
 slvt-share: $(SLVT_DEF) FORCE
 	@python3 scripts/slvt_share.py --def $(SLVT_DEF) $(addprefix --lef ,$(FLOW_LEFS))
+
+# spare groups complete, placed and tied off
+spare-cells: $(SPARE_DEF) FORCE
+	@python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS))
 
 # scan shift through every chain
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) FORCE
@@ -123,6 +128,9 @@ lane_load_fault = lane-load LANE_LOAD_RTL=$(call patched_rtl,lane_load_idle_pair
 $(LAYOUT_FAULTS)/slvt/chz.def: $(SLVT_DEF) tests/faults/slvt_swap.py
 	python3 tests/faults/slvt_swap.py --def $< --out $@
 
+$(LAYOUT_FAULTS)/spare_used/chz.def: $(SPARE_DEF) tests/faults/spare_use.py
+	python3 tests/faults/spare_use.py --def $< --out $@
+
 $(LAYOUT_FAULTS)/scan_open/chz.v: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/faults/break_chain.py
 	python3 tests/faults/break_chain.py --netlist $< --chains $(word 2,$^) --chain 7 --position 40 --mode open --out $@
 
@@ -137,12 +145,15 @@ $(FAULTS_DIR)/%/patched: tests/faults/%.patch $(RTL_FILES)
 	patch -s -d $(@D)/src -p1 < $<
 	touch $@
 
-.PHONY: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+.PHONY: fault-slvt fault-spare fault-scan-open fault-scan-skip fault-four-state fault-lane-load
 
-checks-faults: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+checks-faults: fault-slvt fault-spare fault-scan-open fault-scan-skip fault-four-state fault-lane-load
 
 fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
+
+fault-spare: $(LAYOUT_FAULTS)/spare_used/chz.def
+	$(call expect_failure,spare,spare-cells SPARE_DEF=$<,^spare_cells read .*(drives|not on the group's tie net).* FAIL$$)
 
 fault-scan-open: $(LAYOUT_FAULTS)/scan_open/chz.v
 	$(call expect_failure,scan_open,scan-shift $(call scan_fault,scan_open),^scan_shift: chain 7 on clk_dsp)
