@@ -246,6 +246,60 @@ At integration this means:
 In test mode (``scan_mode`` high) each reset pin acts on its domain directly,
 without the synchronizer.
 
+Spare cells
+-----------
+
+The block carries 500 spare gates in the base layers, so that a logic fix after
+tape-out can be made in the metal layers alone. They lie in 50 groups of ten,
+and each group sits in one row with a tie-low cell of its own, to which every
+input of the group is connected. No spare output is connected. The groups are
+spread over the logic bands in proportion to their row area, one to each cell
+of a grid of about 16 by 17 um: 15 in the west band, 7 in the spine and 28 in
+the lane array. Within its grid cell, a group takes the place that global
+placement left emptiest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each group
+     - in the block
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 100
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 100
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 100
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 50
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 50
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 100
+   * - ``TIELOx1_ASAP7_75t_L``, the group's tie cell
+     - 1
+     - 50
+
+The kit has no multiplexer outside the flow's dont-use list, so a multiplexer
+is built from an AOI21 or OAI21 and inverters of the group. Every spare is LVT,
+the faster of the two flavors that the logic mostly uses, since a fix most often
+lies on a path that is short of time.
+
+Every spare instance is named ``spare_<group>_<cell>_<position>``, for example
+``spare_12_nand2x1_3``. The tie cell of a group is ``spare_<group>_tie`` and
+drives the net ``spare_tie_<group>``. The spares are fixed and marked
+dont_touch in the database, so timing repair, the clock tree and the ECO step
+leave them in place, and they appear in the final netlist like any other cell.
+``make spare-cells`` (part of ``make checks``) and ``make place-check`` fail
+unless every group is complete and placed, with its inputs on its own tie net
+and its outputs free. A change that uses spares updates that check with it.
+
 Scan
 ----
 
