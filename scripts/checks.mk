@@ -153,7 +153,7 @@ fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
 
 fault-spare: $(LAYOUT_FAULTS)/spare_used/chz.def
-	$(call expect_failure,spare,spare-cells SPARE_DEF=$<,^spare_cells read .*(drives|not on the group's tie net).* FAIL$$)
+	$(call expect_failure,spare,spare-cells SPARE_DEF=$<,^spare_cells read .*(drives|is on .*, not on the group).* FAIL$$)
 
 fault-scan-open: $(LAYOUT_FAULTS)/scan_open/chz.v
 	$(call expect_failure,scan_open,scan-shift $(call scan_fault,scan_open),^scan_shift: chain 7 on clk_dsp)
