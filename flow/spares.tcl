@@ -1,14 +1,15 @@
 source $::env(FLOORPLAN_REGIONS)
 
 # the flow sources hooks inside a proc, and the procs below share these
-global row_of taken site_width row_height
+global row_of taken site_width row_height density bin_width
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # spare groups
 # each group sits in one row, its inputs on one tie-low cell. the kit has no mux outside the
-# dont-use list, so AOI21 and OAI21 stand in for one.
+# dont-use list, so AOI21 and OAI21 stand in for one. the band grids round the planned count,
+# which gives 50 groups on this floorplan.
 set group_count 52
 set group_types {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 BUFx2 BUFx2}
 set tie_type TIELOx1
@@ -112,7 +113,6 @@ foreach entry [lsort -real -decreasing -index 1 $shares] {
 }
 
 # cell area after global placement in bins of 20 sites by one row
-global density bin_width
 set bin_width [expr {20 * $site_width}]
 set density [dict create]
 foreach inst [$block getInsts] {
@@ -250,8 +250,7 @@ foreach place $places {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     foreach iterm [$inst getITerms] {
-      set type [[$iterm getMTerm] getSigType]
-      if {$type in {POWER GROUND}} {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
       if {$index == 0 && [$iterm isOutputSignal]} {
