@@ -7,6 +7,7 @@ CHECK_STAGE ?= place
 CHECK_LAYOUT := $(CHECKS_DIR)/$(CHECK_STAGE)
 
 SLVT_DEF ?= $(CHECK_LAYOUT)/chz.def
+SPARE_DEF ?= $(CHECK_LAYOUT)/chz.def
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/chz.v
 SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 SCAN_DIR ?= $(CHECKS_DIR)/scan_$(CHECK_STAGE)
@@ -20,11 +21,11 @@ LANE_LOAD_DIR ?= $(CHECKS_DIR)/lane_load
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
 
-.PHONY: checks checks-faults slvt-share scan-shift scan-report four-state four-state-rtl four-state-netlist lane-load views-check
+.PHONY: checks checks-faults slvt-share spare-cells scan-shift scan-report four-state four-state-rtl four-state-netlist lane-load views-check
 .NOTPARALLEL: checks checks-faults
 
 # the hand-off views exist only for a routed layout
-checks: slvt-share scan-shift four-state lane-load $(if $(filter route,$(CHECK_STAGE)),views-check)
+checks: slvt-share spare-cells scan-shift four-state lane-load $(if $(filter route,$(CHECK_STAGE)),views-check)
 
 four-state: four-state-rtl four-state-netlist
 
@@ -62,6 +63,10 @@ $(CELL_MODELS): scripts/cell_models.py
 # SLVT share of the standard cells
 slvt-share: $(SLVT_DEF) FORCE
 	@python3 scripts/slvt_share.py --def $(SLVT_DEF) $(addprefix --lef ,$(FLOW_LEFS))
+
+# spare groups complete, placed and tied off
+spare-cells: $(SPARE_DEF) FORCE
+	@python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS))
 
 # scan shift through every chain
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) FORCE
@@ -155,6 +160,9 @@ lane_load_fault = lane-load LANE_LOAD_RTL=$(call patched_rtl,lane_load_idle_pair
 $(LAYOUT_FAULTS)/slvt/chz.def: $(SLVT_DEF) tests/faults/slvt_swap.py
 	python3 tests/faults/slvt_swap.py --def $< --out $@
 
+$(LAYOUT_FAULTS)/spare_used/chz.def: $(SPARE_DEF) tests/faults/spare_use.py
+	python3 tests/faults/spare_use.py --def $< --out $@
+
 $(LAYOUT_FAULTS)/scan_open/chz.v: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/faults/break_chain.py
 	python3 tests/faults/break_chain.py --netlist $< --chains $(word 2,$^) --chain 7 --position 40 --mode open --out $@
 
@@ -186,14 +194,17 @@ $(VIEW_FAULTS)/truncated/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.
 
 view_fault = views-check $(1)=$(VIEW_FAULTS)/$(2) VIEW_CHECK_DIR=$(VIEW_FAULTS)/$(dir $(2))run
 
-.PHONY: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+.PHONY: fault-slvt fault-spare fault-scan-open fault-scan-skip fault-four-state fault-lane-load
 .PHONY: fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable
 
-checks-faults: fault-slvt fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
+checks-faults: fault-slvt fault-spare fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
 	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable)
 
 fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
+
+fault-spare: $(LAYOUT_FAULTS)/spare_used/chz.def
+	$(call expect_failure,spare,spare-cells SPARE_DEF=$<,^spare_cells read .*(drives|is on .*, not on the group).* FAIL$$)
 
 fault-scan-open: $(LAYOUT_FAULTS)/scan_open/chz.v
 	$(call expect_failure,scan_open,scan-shift $(call scan_fault,scan_open),^scan_shift: chain 7 on clk_dsp)
