@@ -18,9 +18,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M8 and M9 straps
-# each M8 pair lies midway between two M6 pairs, so that the stacked vias from M5 to M8
-# put their M6 pads clear of the M6 straps.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.749
+# an M8 pair lies in every gap between two M6 pairs, a micron clear of each, so that the
+# stacked vias from M5 to M8 put their M6 pads clear of the M6 straps.
+add_pdn_stripe -grid core -layer M8 -width 0.72 -spacing 1.28 -pitch 5.4 -offset 2.405
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,9 +28,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries no straps, so M5 reaches M8 by stacked vias through M6 and M7. the cut
-# pitch keeps the V6 and V8 arrays at the spacing that the kit's deck asks for, and four
-# rows keep each M6 pad of the stack under the deck's 640 nm height limit (M6.W.2).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
+# pitch keeps the V6 and V8 arrays at the spacing that the kit's deck asks for. six rows
+# make an M6 pad 624 nm tall, under the deck's 640 nm limit (M6.W.2), and a seventh would
+# not fit.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories: M4 supply pins joined to the M5 straps above them
