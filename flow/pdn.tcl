@@ -28,10 +28,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries no straps, so M5 reaches M8 by stacked vias through M6 and M7. the cut
-# pitch keeps the V6 and V8 arrays at the spacing that the kit's deck asks for. six rows
-# make an M6 pad 624 nm tall, under the deck's 640 nm limit (M6.W.2), and a seventh would
-# not fit.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 6
+# pitch keeps the V6 and V8 arrays at the spacing that the kit's deck asks for. five rows
+# make an M6 pad 510 nm tall, under the deck's 640 nm limit (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories: M4 supply pins joined to the M5 straps above them
