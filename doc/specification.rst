@@ -539,8 +539,6 @@ output groups share the east edge, with the OFDM output in the north half.
 
 **Power grid.** Signals are routed on M2 to M7 and reach the cells' pins on M1,
 where the router may also draw short wires, and M8 and M9 carry power only. The supply pins of the block are its M9 straps.
-The stacked vias from the M5 straps to the M8 straps hold four rows of cuts, so
-that their M6 pads stay under the deck's 640 nm limit.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +561,8 @@ that their M6 pads stay under the deck's 640 nm limit.
      - 5.4
    * - M8
      - horizontal straps
-     - 1.6
-     - 10.8
+     - 0.72
+     - 5.4
    * - M9
      - vertical straps, the supply pins
      - 1.6
@@ -572,9 +570,82 @@ that their M6 pads stay under the deck's 640 nm limit.
 
 The M6 straps keep a pitch of 5.4 um over the bank columns, because M6 is the
 only horizontal signal layer above the macros and the first column's buses
-cross the second on it. M7 carries no straps, so M5 reaches M8 through stacked
-vias. The macros' M4 supply pins are joined to the M5 straps above them. The
-static IR drop is judged with 3 mW for each bank and 5 mW for the store.
+cross the second on it. M7 carries no straps, so M5 reaches M8 through a stack
+of vias at each crossing of an M5 strap with an M8 strap of the same net. The
+macros' M4 supply pins are joined to the M5 straps above them. The static IR
+drop is judged with 3 mW for each bank and 5 mW for the store.
+
+**Via stacks.** The drop is largest at the history banks, because a bank draws
+4.3 mA (3 mW at 0.7 V) from a small area, through its M4 pins and the three M5 straps of
+each net above it, and that current reaches M8 only through the stacks. The
+sign-off takes 11.8 ohm for a V5 cut and 8.2 ohm for a V6 or V7 cut, so a stack
+of n rows of cuts has 28.2/n ohm. An M5 strap of 0.12 um has 3.9 ohm/um (0.463
+ohm per square). With stacks a distance P apart along a strap over a bank, each
+stack carries about 1.43 mA x P / 21.6 um, and the strap between two stacks
+adds I x 3.9 ohm/um x P / 8 to the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 straps of a net
+     - rows of cuts in a stack
+     - stack (ohm)
+     - current of a stack (mA)
+     - drop in the stack (mV)
+     - drop in M5 between stacks (mV)
+   * - 1.6 um at 10.8 um
+     - 14
+     - 2.0
+     - 0.71
+     - 1.4
+     - 3.7
+   * - 1.6 um at 10.8 um
+     - 4
+     - 7.1
+     - 0.71
+     - 5.0
+     - 3.7
+   * - 0.72 um at 5.4 um
+     - 5
+     - 5.6
+     - 0.36
+     - 2.0
+     - 0.9
+
+The deck limits the height of an M6 shape to 640 nm (rule M6.W.2). The M6 pad
+of a stack spans its rows of cuts at a pitch of 114 nm, 32 nm cuts and an
+enclosure of 11 nm at each end, which is 114n - 60 nm. A stack can therefore
+hold six rows at most, while a 1.6 um M8 strap has room for fourteen (a pad of
+1,536 nm). The grid gets its cuts from more crossings instead. Each net has an
+M8 strap of 0.72 um every 5.4 um rather than one of 1.6 um every 10.8 um, which
+keeps 90% of the M8 width of a net. Both nets' straps lie in every gap between
+two M6 pairs, 1.28 um apart and 1.0 um clear of the pairs, so the M6 pads never
+touch an M6 strap. Every M5 strap then meets an M8 strap of its net every 5.4
+um, which halves both the current of a stack and the length of M5 that feeds
+it. Each stack has five rows, so its pad is 510 nm tall, 130 nm inside the
+limit. A sixth row lowers the drop by only 0.04 points and cuts two more M6
+tracks under each strap. The grid has 1,496 stacks of five cuts on each of V5,
+V6 and V7, which is 7,480 cuts a layer, against 2,992 with four rows at the
+former crossings and 10,472 with fourteen.
+
+Each pad cuts the eight M6 tracks that it covers at every M5 strap, so the M8
+bands take about a fifth of the M6 tracks from wires longer than 5.4 um. The
+global router counts 2.3% less M6 capacity than with four-row stacks, and the
+routed block has no violation. The rest of the drop at a bank, about 5 mV,
+lies in its M4 pins, their vias to M5 and the M8 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - drop on VDD
+     - drop on VSS
+   * - 1.6 um M8 straps at 10.8 um, four-row stacks
+     - 1.77% (12.4 mV)
+     - 1.79% (12.5 mV)
+   * - 0.72 um M8 straps at 5.4 um, five-row stacks
+     - 1.09% (7.6 mV)
+     - 1.08% (7.6 mV)
 
 Test
 ----
