@@ -51,6 +51,7 @@
   "bench": {
     "top": "chz_tb",
     "files": [
+      "tb/gate_watch.sv",
       "tb/chz_tb.sv"
     ],
     "inc": [],

@@ -60,3 +60,11 @@ reason = "changes only while the acknowledge is low, and is taken by clk_cfg aft
 
 [power]
 mode = "func"
+
+# the main bench keeps to the ports, so that it also runs on the netlists. this RTL-only build adds a probe
+# to every clock gate, which sees a gate left open while the block is idle.
+[[extra_bench]]
+top = "chz_tb"
+files = ["tb/gate_watch.sv", "tb/gate_probe.sv", "tb/chz_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=enables +gate_probes"]

@@ -23,6 +23,11 @@ module chz_tb;
   // outputs that reached the formatter before an enable was cleared may still leave
   localparam int ENABLE_GRACE = 16;
 
+  // clock gates at LANES = 14, and the cycles that an idle block needs to close them after reset or work
+  localparam int CLOCK_GATES = 82;
+  localparam int GATE_SETTLE = 8;
+  localparam int GATE_WINDOW = 64;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h001;
   localparam logic [11:0] REG_STATUS = 12'h002;
@@ -135,6 +140,7 @@ module chz_tb;
 
   // bench state
   string test_name = "";
+  bit gate_probes = 1'b0;
   int errors = 0;
   bit completed = 1'b0;
   longint dsp_cycle = 0;
@@ -635,6 +641,39 @@ module chz_tb;
     cfg_judge = 1'b1;
     repeat (2)
       @(posedge clk_cfg);
+    expect_gates_closed("after reset");
+  endtask
+
+  // every clock gate stays shut while no sample, batch or register transfer is under way
+  task automatic expect_gates_closed(input string when);
+    repeat (GATE_SETTLE)
+      @(posedge clk_dsp);
+    @(negedge clk_dsp);
+    gate_watch::window++;
+    gate_watch::open_gates = 0;
+    gate_watch::edges = 0;
+    gate_watch::first_open = "";
+    gate_watch::idle = 1'b1;
+    repeat (GATE_WINDOW)
+      @(posedge clk_dsp);
+    #(0.1 * period_ns);
+    gate_watch::idle = 1'b0;
+
+    // without probes the check has nothing to look at, which fails where the probes were asked for
+    if (gate_watch::gates == 0) begin
+      if (gate_probes)
+        fail($sformatf("no clock gate probe in the design, so the gates cannot be checked %s", when));
+      else
+        note($sformatf("clock gates NOT CHECKED %s: this build has no gate probes", when));
+      return;
+    end
+    if (lanes == 14 && gate_watch::gates != CLOCK_GATES)
+      fail($sformatf("%0d clock gates probed, the block has %0d", gate_watch::gates, CLOCK_GATES));
+    if (gate_watch::open_gates > 0)
+      fail($sformatf("%0d clock gates open %s, %0d gated edges in %0d cycles, first %s", gate_watch::open_gates,
+                     when, gate_watch::edges, GATE_WINDOW, gate_watch::first_open));
+    else
+      note($sformatf("%0d clock gates shut for %0d cycles %s", gate_watch::gates, GATE_WINDOW, when));
   endtask
 
   task automatic configure(input logic [31:0] control);
@@ -1486,6 +1525,7 @@ module chz_tb;
     stop_stream();
     repeat (500)
       @(posedge clk_dsp);
+    expect_gates_closed("once the input has stopped and the last batch is done");
     foreach (scqam_per_tag[c])
       if (c < channels && scqam_per_tag[c] == 0)
         fail($sformatf("no output of SC-QAM channel %0d", c));
@@ -1512,6 +1552,7 @@ module chz_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    gate_probes = $test$plusargs("gate_probes");
     note($sformatf("run %s, clk_dsp period %0.3f ns", test_name, period_ns));
     case (test_name)
       "workload": run_workload();
