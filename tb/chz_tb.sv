@@ -23,10 +23,12 @@ module chz_tb;
   // outputs that reached the formatter before an enable was cleared may still leave
   localparam int ENABLE_GRACE = 16;
 
-  // clock gates at LANES = 14, and the cycles that an idle block needs to close them after reset or work
+  // clock gates at LANES = 14, and the cycles for which an idle block must keep them shut
   localparam int CLOCK_GATES = 82;
-  localparam int GATE_SETTLE = 8;
   localparam int GATE_WINDOW = 64;
+
+  // rst_dsp_n reaches the registers two clk_dsp edges after it rises
+  localparam int RESET_LATENCY = 2;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h001;
@@ -645,8 +647,8 @@ module chz_tb;
   endtask
 
   // every clock gate stays shut while no sample, batch or register transfer is under way
-  task automatic expect_gates_closed(input string when);
-    repeat (GATE_SETTLE)
+  task automatic expect_gates_closed(input string when, input int settle = 8);
+    repeat (settle)
       @(posedge clk_dsp);
     @(negedge clk_dsp);
     gate_watch::window++;
@@ -1522,6 +1524,23 @@ module chz_tb;
       @(posedge clk_dsp);
     set_checkers(CHECK_SILENT, CHECK_SILENT);
     wait (frames_driven >= 6);
+
+    // a reset in mid-traffic leaves no batch behind, so the gates stay shut from its first edge on
+    for (int i = 0; i < 3; i++) begin
+      repeat (41 * i)
+        @(posedge clk_dsp);
+      #(0.37 * period_ns);
+      rst_dsp_n = 1'b0;
+      stop_stream();
+      repeat (5)
+        @(posedge clk_dsp);
+      #(0.4 * period_ns);
+      rst_dsp_n = 1'b1;
+      expect_gates_closed($sformatf("after reset %0d in mid-traffic", i + 1), RESET_LATENCY);
+      start_stream(sample_total);
+      repeat (1000)
+        @(posedge clk_dsp);
+    end
     stop_stream();
     repeat (500)
       @(posedge clk_dsp);
@@ -1543,7 +1562,7 @@ module chz_tb;
       "swap_odd", "swap_even": frames = 10.0;
       "swap_past_twice": frames = 12.0;
       "regport": frames = 16.0;
-      "enables": frames = 10.0;
+      "enables": frames = 14.0;
       default: frames = 1.0;
     endcase
     return frames * FRAME_CYCLES * period_ns + 30000.0;

@@ -5,18 +5,19 @@ module gate_watch_cell (
 );
 
   int counted_window = -1;
-
-  initial
-    gate_watch::gates++;
+  string cell_name;
 
   // the cell's name, without the probe's own
-  function automatic string cell_name();
-    string path = $sformatf("%m");
-    for (int i = path.len() - 1; i > 0; i--)
-      if (path[i] == ".")
-        return path.substr(0, i - 1);
-    return path;
-  endfunction
+  initial begin
+    cell_name = $sformatf("%m");
+    for (int i = cell_name.len() - 1; i > 0; i--) begin
+      if (cell_name[i] == ".") begin
+        cell_name = cell_name.substr(0, i - 1);
+        break;
+      end
+    end
+    gate_watch::gates++;
+  end
 
   always @(posedge gated) begin
     if (gate_watch::idle) begin
@@ -25,7 +26,7 @@ module gate_watch_cell (
         counted_window = gate_watch::window;
         gate_watch::open_gates++;
         if (gate_watch::first_open == "")
-          gate_watch::first_open = cell_name();
+          gate_watch::first_open = cell_name;
       end
     end
   end
