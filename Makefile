@@ -238,10 +238,12 @@ slice-report: $(FLOW_RESULTS)/6_final.def
 # whole sign-off: every stage to GDS and the views, the sign-off command, then the project's
 # own checks on the routed layout. every step runs, and the target fails if any failed.
 SIGNOFF_CORES ?= 12
+# --record after a change that moves the main figures, --release for a release
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := place-check slice-report clock-report checks
 signoff: gds views
 	@mkdir -p build/logs; failed=0; \
-	signoff run signoff/chz.toml -j $(SIGNOFF_CORES) 2>&1 | tee build/logs/signoff.log; \
+	signoff run signoff/chz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/logs/signoff.log; \
 	grep -q -E '^SIGNOFF (PASS|OPEN)' build/logs/signoff.log || failed=$$((failed + 1)); \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=route > build/logs/$$step.log 2>&1; then \
