@@ -739,7 +739,8 @@ The block has 16 scan chains of scan flops. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The scan flops have only an inverted output, so the data is
 inverted at every flop, and ``scan_out`` gives the data of ``scan_in`` inverted
 when a chain has an odd number of inversions on its way. The chains are stitched
-by clock gate and location at every placement, so the order changes with the layout, and
+by clock gate and location at every placement, so the order changes with the
+layout, and
 ``chz_scan_chains.txt`` of the same run is handed over with the netlist. That
 file lists the flops of each chain in shift order from ``scan_in``, and its
 writer traced every link of every chain through the routed netlist, across

@@ -370,7 +370,7 @@ the clock gate of a gated flop as one of them. At the slow corner a stage takes
 the insertion delay is expected at about 230 ps. The tree builder balances the
 branches, those behind gates too, to about 16 ps at the slow corner, and the
 routed wires add a few ps, so the skew is expected at 15 to 25 ps. ``make
-clock-report`` gave these figures, in ps, on the routed layout:
+clock-report`` gave these figures, in ps, on the routed layout of run R10:
 
 .. list-table::
    :header-rows: 1
@@ -383,36 +383,37 @@ clock-report`` gave these figures, in ps, on the routed layout:
      - skew
    * - ``clk_dsp``, registers
      - slow
-     - 224.4
-     - 233.5
-     - 244.9
-     - 20.5
+     - 207.9
+     - 223.0
+     - 236.2
+     - 28.4
    * - ``clk_dsp``, memories
      - slow
-     - 230.1
-     - 237.1
-     - 245.4
-     - 15.3
+     - 224.6
+     - 229.0
+     - 233.2
+     - 8.6
    * - ``clk_cfg``, registers
      - slow
-     - 124.8
-     - 134.2
-     - 135.5
-     - 10.7
+     - 138.1
+     - 147.0
+     - 149.8
+     - 11.7
    * - ``clk_dsp``, registers
      - fast
-     - 132.8
-     - 139.7
-     - 148.6
-     - 15.7
+     - 123.6
+     - 132.5
+     - 142.1
+     - 18.4
    * - ``clk_cfg``, registers
      - fast
-     - 76.6
-     - 78.3
-     - 79.0
-     - 2.4
+     - 83.5
+     - 86.0
+     - 87.4
+     - 3.9
 
-The worst register clock slew at TT was 33.4 ps in the sign-off timing. A
+The register skew at the slow corner came out 3.4 ps above the expected range.
+The worst register clock slew at TT was 25.3 ps in the sign-off timing of R10. A
 scan link between two leaves can need hold buffers against their skew, so the
 scan chains follow the clock gates (see Test).
 
@@ -599,9 +600,12 @@ The 2,156 slice registers are fixed on their sites before global placement.
 In the routed database each must lie within 1.5 um of its site. At placement
 every register was on its site.
 
-**Pins.** The pins of each group are placed in bit order within a range of one
-edge. Signal pins lie on M4 or M6 on the west and east edges and on M5 or M7
-on the north and south edges, so every pin runs across its edge.
+**Pins.** The pins of each group are placed within a range of one edge. The
+sample and output buses are in bit order, while the pin placer orders the bits
+of the register-port and scan buses within their ranges, and the integration
+notes list that order. Signal pins lie on M4 or M6 on the west and east edges
+and on M5 or M7 on the north and south edges, so every pin runs across its
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -749,10 +753,10 @@ lies in its M4 pins, their vias to M5 and the M8 straps.
    * - grid
      - drop on VDD
      - drop on VSS
-   * - 1.6 um M8 straps at 10.8 um, four-row stacks
+   * - 1.6 um M8 straps at 10.8 um, four-row stacks (R5)
      - 1.77% (12.4 mV)
      - 1.79% (12.5 mV)
-   * - 0.72 um M8 straps at 5.4 um, five-row stacks
+   * - 0.72 um M8 straps at 5.4 um, five-row stacks (R10)
      - 1.09% (7.6 mV)
      - 1.08% (7.6 mV)
 
@@ -804,7 +808,7 @@ same way.
 
    * - figure, routed layout
      - chains in strips (R5)
-     - chains by clock gate
+     - chains by clock gate (R10)
    * - scan links
      - 11,401
      - 11,401
@@ -813,21 +817,20 @@ same way.
      - 82
    * - links across leaves
      - 4,427
-     - 1,750
+     - 2,330
    * - hold buffers at scan inputs
      - 2,439
      - 279
    * - hold buffers in all
      - 4,788
-     - 2,237
+     - 2,269
    * - cells
      - 50,163
-     - 47,503
+     - 48,026
 
 ``make scan-report CHECK_STAGE=route`` counts these. A hold buffer counts at a
 scan input when it lies on the buffers between the scan input and the output
-that drives it. No link inside one leaf needed a hold buffer, and 240 of the
-1,750 links across leaves did.
+that drives it. R10 includes the 500 spare cells and their 50 tie cells.
 
 In shift mode both clocks run at 10 ns, with ``scan_en`` and ``scan_mode``
 high. ``scan_en`` is also the test input of every clock gate, so all gates are
