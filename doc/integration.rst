@@ -20,17 +20,16 @@ from that layout before release.
 
    * - run
      - what it is
-   * - R5
-     - the whole sign-off run on commit 4a8bc95, whose layout the views below
-       were made from
+   * - R10
+     - the whole sign-off run on commit 583ccdc, with ``make views`` and the
+       project's own checks on the same layout
    * - views run
-     - ``make views``, ``make views-check``, ``make clock-report`` and ``make
-       pin-table`` on commit 0e32067, with the routed layout of R5 taken as
+     - ``make pin-table``, ``make views-check`` and ``make clock-report`` on
+       commit 581a8cb, with the routed layout and the views of R10 taken as
        the flow's results
 
-``make views`` in a fresh clone of commit 3ca1352, from synthesis on, gave the
-same netlist, timing models, chain order and port figures as the views run,
-and parasitics that differ only in their header.
+The views check and the clock report of the views run printed the same figures
+as those of R10.
 
 Hand-off views
 --------------
@@ -71,16 +70,15 @@ that made it and the commit of the run.
 The parasitics of each corner are extracted from the routed DEF with the kit's
 rules and with the via resistance of each cut layer, as sign-off extracts them.
 The kit's rules hold a single model, so the two files have the same values. In
-the views run ``chz_ss.spef`` matched the parasitics that sign-off extracted for
-R5 in every line but the header.
+R10 ``chz_ss.spef`` matched the parasitics that sign-off extracted in every line
+but its date.
 
 Each timing model is written in a session that holds its own corner alone,
 from that corner's parasitics and from the functional constraints without their
 input drivers. The setup and hold arcs of the models include the block's 5%
 derates (10% on the memories), but not its clock uncertainties, which the top
 applies to its clocks. The clock-to-output arcs are nominal, so the top applies
-its own derate to them as to any cell. With a 5% derate on them, the models came
-within 2 ps of a flat timing of the layout in the views run (see Port timing). Both constraint files source the sign-off
+its own derate to them as to any cell. Both constraint files source the sign-off
 command's helper, which defines ``at_mean_arrival``.
 
 ``make views-check`` reads the abstract and both models in one session, as the
@@ -93,9 +91,9 @@ pin that the abstract and a model do not share, on a port with no arc and on a
 missed budget. ``make checks CHECK_STAGE=route`` runs it with the other checks,
 and ``make checks-faults CHECK_STAGE=route`` runs it on four bad copies of the
 models (a pin removed, the arcs of a pin removed, a setup arc 500 ps late, a
-file cut short). The check's script also ran in OpenROAD on the models of the
-views run, which groups the bits of a bus in the models, and gave the same
-figures.
+file cut short). In the views run the check's script also ran in OpenROAD on
+the models of R10, which groups the bits of a bus in the models, and gave the
+same figures.
 
 Outline and orientation
 -----------------------
@@ -123,7 +121,7 @@ tool joins pins that lie under their own block's obstruction was not tried.
 Pins
 ----
 
-The signal pins below are those of the routed layout of R5, with positions from
+The signal pins below are those of the routed layout of R10, with positions from
 the die's lower left corner in its N orientation: y on the west and east edges,
 x on the north and south edges. The table is printed by ``make pin-table``,
 which runs ``scripts/pin_table.py`` on the routed DEF. A bus whose bits follow
@@ -251,14 +249,14 @@ M7, and reaches 0.084 um into the die on M4 and M5 and 0.069 um on M7.
      - input
      - south
      - M5, M7
-     - 51.276 to 172.048
+     - 51.276 to 170.508
      - 
      - not in bit order
    * - ``scan_out[15:0]``
      - output
      - south
      - M5, M7
-     - 51.344 to 174.444
+     - 51.344 to 168.300
      - 
      - not in bit order
    * - ``scan_en``
@@ -304,11 +302,11 @@ M7, and reaches 0.084 um into the die on M4 and M5 and 0.069 um on M7.
 
 ``scan_in[15:0]`` by bit, position along its edge in um:
 
-0: 51.276 M5, 1: 51.372 M5, 2: 51.564 M5, 3: 51.660 M5, 4: 72.012 M5, 5: 89.100 M5, 6: 97.452 M5, 7: 107.280 M7, 8: 119.052 M5, 9: 125.388 M5, 10: 130.380 M5, 11: 141.968 M7, 12: 152.464 M7, 13: 164.556 M5, 14: 172.048 M7, 15: 51.472 M7
+0: 51.468 M5, 1: 122.640 M7, 2: 101.964 M5, 3: 73.744 M7, 4: 51.372 M5, 5: 51.276 M5, 6: 83.244 M5, 7: 51.472 M7, 8: 120.684 M5, 9: 103.212 M5, 10: 170.508 M5, 11: 128.844 M5, 12: 159.632 M7, 13: 158.988 M5, 14: 128.912 M7, 15: 51.660 M5
 
 ``scan_out[15:0]`` by bit, position along its edge in um:
 
-0: 51.344 M7, 1: 51.468 M5, 2: 51.600 M7, 3: 52.240 M7, 4: 74.316 M5, 5: 96.656 M7, 6: 102.732 M5, 7: 114.156 M5, 8: 127.760 M7, 9: 129.424 M7, 10: 145.548 M5, 11: 152.268 M5, 12: 171.792 M7, 13: 172.332 M5, 14: 174.444 M5, 15: 71.724 M5
+0: 123.180 M5, 1: 103.696 M7, 2: 75.372 M5, 3: 51.600 M7, 4: 51.344 M7, 5: 86.700 M5, 6: 51.564 M5, 7: 122.316 M5, 8: 105.488 M7, 9: 168.300 M5, 10: 130.092 M5, 11: 150.416 M7, 12: 159.756 M5, 13: 129.516 M5, 14: 157.068 M5, 15: 71.340 M5
 
 The sample input, the OFDM output and the SC-QAM output are each placed in bit
 order at the pitch of 0.096 um, and span 2.3 to 3.3 um of their edge. The
@@ -324,7 +322,7 @@ Supplies
 The supply pins are the block's vertical M9 straps, which run over the core
 height. Each net has a strap every 10.8 um, and the two nets alternate 5.4 um
 apart. The table is printed by the same ``make pin-table`` from the routed DEF
-of R5.
+of R10. The block's M8 straps below them are internal and carry no pin.
 
 .. list-table::
    :header-rows: 1
@@ -355,34 +353,37 @@ The top feeds every strap. Its own M9 straps are continued from the block's
 straps, or lie on them with the same net.
 
 The supply is 0.70 V at the typical corner, where sign-off judges power and
-drop. In R5 the block drew 76.2 mW on the testbench's workload, of which 48.9
-mW in the memories and 1.1 mW of leakage, which is 108.9 mA through each rail.
+drop. In R10 the block drew 76.9 mW on the testbench's workload, of which 48.8
+mW in the memories and 1.1 mW of leakage, which is 109.9 mA through each rail.
 The static drop from the M9 pins to any cell was:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst drop in the block (R5)
+     - worst drop in the block (R10)
      - share of the supply
+     - where
      - left within 2% (14.0 mV)
    * - ``VDD``
-     - 12.4 mV
-     - 1.77%
-     - 1.6 mV
+     - 7.62 mV
+     - 1.09%
+     - history bank 3
+     - 6.38 mV
    * - ``VSS``
-     - 12.5 mV
-     - 1.79%
-     - 1.5 mV
+     - 7.58 mV
+     - 1.08%
+     - history bank 0
+     - 6.42 mV
 
 The analysis feeds every M9 pin at the full supply, so any drop of the top's
 grid up to the pins adds to these figures. Where the 2% limit holds for the
-block and the top together, the top may drop at most 1.6 mV on ``VDD`` and 1.5
-mV on ``VSS`` at the block's pins, at 108.9 mA a rail. The share of the chip's
-budget that each level takes is not agreed yet. The memories' power is that of
-the kit's typical-only views with the figures of the specification's Floorplan
-section added (3 mW for each of the seven banks and 5 mW for the coefficient
-store), so the current and the drop are estimates.
+block and the top together, the top may drop at most 6.38 mV on ``VDD`` and
+6.42 mV on ``VSS`` at the block's pins, at 109.9 mA a rail. The share of the
+chip's budget that each level takes is not agreed yet. The memories' power is
+that of the kit's typical-only views with the figures of the specification's
+Floorplan section added (3 mW for each of the seven banks and 5 mW for the
+coefficient store), so the current and the drop are estimates.
 
 Clocks
 ------
@@ -417,7 +418,7 @@ allowance for the jitter of the clocks that the top delivers.
 ``make clock-report`` gives the insertion delay of each clock from its pin to
 the sink pins, with the constraints' ``BUFx2_ASAP7_75t_L`` driving the clock
 pin, with derates and the flow's own parasitics. The skew is the spread of the
-late arrivals. The figures of R5 and of the views run are the same:
+late arrivals. The figures below are those of R10:
 
 .. list-table::
    :header-rows: 1
@@ -431,43 +432,48 @@ late arrivals. The figures of R5 and of the views run are the same:
    * - ``clk_dsp``, registers
      - SS
      - 11,342
-     - 214.6 / 227.8 / 250.8
-     - 180.3
-     - 36.2
+     - 207.9 / 223.0 / 236.2
+     - 175.8
+     - 28.4
    * - ``clk_dsp``, memories
      - SS
      - 8
-     - 241.4 / 248.0 / 254.4
-     - 204.1
-     - 13.0
+     - 224.6 / 229.0 / 233.2
+     - 190.3
+     - 8.6
    * - ``clk_cfg``, registers
      - SS
      - 83
-     - 147.6 / 149.9 / 151.4
-     - 123.2
-     - 3.8
+     - 138.1 / 147.0 / 149.8
+     - 118.8
+     - 11.7
    * - ``clk_dsp``, registers
      - FF
      - 11,342
-     - 125.8 / 134.6 / 152.7
-     - 106.5
-     - 26.9
+     - 123.6 / 132.5 / 142.1
+     - 104.9
+     - 18.4
    * - ``clk_dsp``, memories
      - FF
      - 8
-     - 144.5 / 149.9 / 156.0
-     - 124.3
-     - 11.5
+     - 131.8 / 136.4 / 139.6
+     - 113.5
+     - 7.7
    * - ``clk_cfg``, registers
      - FF
      - 83
-     - 87.6 / 89.7 / 91.8
-     - 74.7
-     - 4.3
+     - 83.5 / 86.0 / 87.4
+     - 72.5
+     - 3.9
+
+In the sign-off timing of R10 the worst clock slew at TT was 25.3 ps (limit
+60 ps), and the registers behind the ``clk_dsp`` ports lay within 10.3 ps of
+the mean arrival at SS.
 
 The models carry the tree as clock tree paths, and the port budgets count from
 the mean arrival at the registers, midway between early and late. Both are given
-below from the pin itself, with no driver, as the top sees them (views run):
+below from the pin itself, with no driver, as the top sees them (R10). The clock
+tree paths are those of a rising edge with a sharp transition at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -475,28 +481,28 @@ below from the pin itself, with no driver, as the top sees them (views run):
    * - clock
      - corner
      - mean arrival at the registers (ps)
-     - clock tree path in the model, least to most, at a sharp edge (ps)
+     - clock tree path in the model, least to most (ps)
      - shortest period in the model (ps)
    * - ``clk_dsp``
      - SS
-     - 196.6
-     - 179.0 to 229.4
-     - 909.6
+     - 192.7
+     - 174.9 to 212.3
+     - 935.0
    * - ``clk_cfg``
      - SS
-     - 125.4
-     - 118.9 to 131.0
-     - 623.5
+     - 114.9
+     - 106.8 to 121.5
+     - 522.1
    * - ``clk_dsp``
      - FF
-     - 118.5
-     - 106.7 to 142.5
-     - 501.3
+     - 116.8
+     - 105.5 to 129.7
+     - 519.4
    * - ``clk_cfg``
      - FF
-     - 77.1
-     - 73.2 to 81.5
-     - 374.8
+     - 70.8
+     - 67.7 to 74.0
+     - 332.3
 
 The top balances its own clock tree against the mean arrival of the corner it
 times.
@@ -544,20 +550,20 @@ arrival above.
 The minimum delays are zero, so hold at the ports is met inside the block. Every
 output comes from a register. The constraints assume that each input is driven
 by a ``BUFx2_ASAP7_75t_L`` and that each output carries 5 fF. A longer wire or a
-larger load is buffered on the top's side. The hold slack of the register port's
-inputs at the fast corner is 6.5 ps in R5, and it counts the delay of the
-assumed driver. In a trial of the views run with no driver at the inputs, it
-was -5.5 ps at the worst register-port input and -1.0 ps at ``scan_in[0]``. The top's path from
-its launching register to such a pin must therefore take at least as long as
-the assumed driver alone.
+larger load is buffered on the top's side. At the fast corner the hold slack is
+5.8 ps at ``scan_in`` and 8.6 ps at the register port's inputs in R10, and both
+figures count the delay of the assumed driver. The top's path from its
+launching register to such a pin must therefore take at least as long as the
+assumed driver alone.
 
-The models carry the arcs below (views run). Setup and hold are the largest
-over the group, at a sharp clock edge and behind the assumed driver. Clock to
-output is the longest and the shortest, with the top's 5% derate on the
-model's delays, into 5 fF. The slack is that of the group's worst port against
-its budget, read through the model by ``make views-check``, beside the block's
-own figure in sign-off (R5). The scan ports are shown with their hold in the
-functional mode alone, since the shift mode has no model.
+The models carry the arcs below (R10). Setup and hold are the largest over the
+group, at a sharp clock edge and behind the assumed driver. Clock to output is
+the longest and the shortest, with the top's 5% derate on the model's delays,
+into 5 fF. The slack is that of the group's worst port against its budget, read
+through the model by ``make views-check``, beside the block's own figure in the
+sign-off timing of R10. The scan ports are shown with their hold in the
+functional mode alone, since the shift mode has no model, and each scan row
+covers the chains of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -567,119 +573,117 @@ functional mode alone, since the shift mode has no model.
      - setup (ps)
      - hold (ps)
      - clock to output (ps)
-     - setup slack, model / R5 (ps)
-     - hold slack, model / R5 (ps)
+     - setup slack, model / R10 (ps)
+     - hold slack, model / R10 (ps)
    * - sample input
      - SS
-     - 126.2
-     - 124.3
+     - 105.7
+     - 106.7
      -
-     - 244.6 / 223.5
-     - 67.0 / 45.8
+     - 269.2 / 248.1
+     - 83.3 / 61.5
    * - OFDM output
      - SS
      -
      -
-     - 286.2 to 394.4
-     - 322.2 / 339.9
-     - 81.6 / 99.3
+     - 282.1 to 415.0
+     - 297.7 / 315.6
+     - 81.4 / 99.1
    * - SC-QAM output
      - SS
      -
      -
-     - 287.4 to 355.2
-     - 311.4 / 329.1
-     - 82.8 / 100.6
+     - 280.8 to 407.7
+     - 255.0 / 273.0
+     - 80.1 / 97.8
    * - register port inputs
      - SS
-     - 126.7
-     - 90.8
+     - 124.1
+     - 63.6
      -
-     - 2,590.7 / 2,576.3
-     - 42.6 / 24.5
+     - 2,608.5 / 2,594.8
+     - 50.6 / 35.4
    * - register port outputs
      - SS
      -
      -
-     - 251.0 to 385.4
-     - 2,590.0 / 2,601.5
-     - 117.6 / 128.6
+     - 246.1 to 356.6
+     - 2,608.3 / 2,618.2
+     - 123.2 / 133.7
    * - ``scan_in``
      - SS
      -
-     - 148.0
+     - 161.5
      -
      -
-     - 56.6 / 35.0
+     - 43.7 / 18.0
    * - ``scan_out``
      - SS
      -
      -
-     - from 288.2
+     - from 298.1
      -
-     - 83.6 / 101.6
+     - 97.4 / 115.2
    * - sample input
      - FF
-     - 48.9
-     - 89.0
+     - 38.4
+     - 80.9
      -
-     - 401.2 / 389.8
-     - 22.7 / 11.2
+     - 413.5 / 402.3
+     - 30.2 / 18.6
    * - OFDM output
      - FF
      -
      -
-     - 161.6 to 215.1
-     - 423.4 / 433.7
-     - 35.1 / 45.2
+     - 162.7 to 224.3
+     - 412.5 / 422.6
+     - 37.9 / 47.8
    * - SC-QAM output
      - FF
      -
      -
-     - 162.9 to 197.2
-     - 391.3 / 401.5
-     - 36.4 / 46.5
+     - 161.2 to 222.0
+     - 364.8 / 374.8
+     - 36.4 / 46.4
    * - register port inputs
      - FF
-     - 50.2
-     - 62.7
+     - 51.5
+     - 50.3
      -
-     - 2,719.2 / 2,711.9
-     - 16.0 / 6.5
+     - 2,726.4 / 2,719.3
+     - 16.4 / 8.6
    * - register port outputs
      - FF
      -
      -
-     - 141.3 to 199.7
-     - 2,727.4 / 2,733.6
-     - 56.2 / 62.1
+     - 138.2 to 185.2
+     - 2,735.6 / 2,741.5
+     - 59.4 / 64.9
    * - ``scan_in``
      - FF
      -
-     - 95.2
+     - 99.0
      -
      -
-     - 24.2 / 11.4
+     - 19.0 / 5.8
    * - ``scan_out``
      - FF
      -
      -
-     - from 162.3
+     - from 168.9
      -
-     - 35.8 / 45.8
+     - 44.1 / 54.1
 
 Sign-off refers each port delay to one register whose clock arrival lies
 nearest the mean, with that register's late or early arrival and its derate,
 while the models are timed against the mean arrival itself. The two readings
-differ by up to 22 ps on inputs, where the models read the better slack, and by
-up to 18 ps on outputs, where sign-off does. A flat timing of the layout against
-the mean arrival, made as a trial in the views run, agreed with the models
-within 2 ps on the sample input and the OFDM output at SS. The flow's own
-timer chooses another reference register for the outputs than sign-off, and
-its port figures in ``chz_ss_ports.txt`` and ``chz_ff_ports.txt`` lie up to
-33 ps below sign-off's there. The smallest margins at the ports are the hold
-slacks of the register port's inputs and of ``scan_in`` at the fast corner, 6.5
-and 11.4 ps in R5.
+differ by up to 26 ps on inputs, where the models read the better slack, and by
+up to 18 ps on outputs, where sign-off does. The flow's own timer chooses
+another reference register for the outputs than sign-off, and its port figures
+in ``chz_ss_ports.txt`` and ``chz_ff_ports.txt`` lie up to 33 ps below
+sign-off's there. The smallest margins at the ports are the hold slacks of
+``scan_in`` and of the register port's inputs at the fast corner given above.
+The hold at ``scan_in[12]`` is also the block's worst hold in R10.
 
 The resets are asynchronous. Each reset pin reaches the first stage of its
 synchronizer within one ``clk_dsp`` period, and that path has no hold
@@ -739,20 +743,20 @@ The block has 16 scan chains of scan flops. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The scan flops have only an inverted output, so the data is
 inverted at every flop, and ``scan_out`` gives the data of ``scan_in`` inverted
 when a chain has an odd number of inversions on its way. The chains are stitched
-by clock gate and location at every placement, so the order changes with the
-layout, and
+one clock gate at a time, and by location within each gate's flops, after the
+first global placement. The order therefore changes with every layout, and
 ``chz_scan_chains.txt`` of the same run is handed over with the netlist. That
 file lists the flops of each chain in shift order from ``scan_in``, and its
 writer traced every link of every chain through the routed netlist, across
 buffers and inverters. The scan shift check simulated all 16 chains of the
-routed netlist of R5 without a wrong bit.
+routed netlist of R10 without a wrong bit.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each (views run)
+     - flops each (R10)
      - ``scan_out`` against ``scan_in``
    * - 0 to 12
      - ``clk_dsp``
@@ -842,7 +846,8 @@ dont_touch in the database, so timing repair, the clock tree and the ECO step
 leave them in place, and they appear in the final netlist like any other cell.
 ``make spare-cells`` (part of ``make checks``) and ``make place-check`` fail
 unless every group is complete and placed, with its inputs on its own tie net
-and its outputs free. A change that uses spares updates that check with it.
+and its outputs free. Both passed on the layout of R10, with 500 spares in 50
+groups. A change that uses spares updates that check with it.
 
 Estimates
 ---------
@@ -853,9 +858,11 @@ the specification added. Every figure that rests on them is therefore an estimat
 
 - the timing of every path to or from a memory, in the block's figures and in
   the timing models, wherever such a path binds (the path that binds setup in
-  R5 runs through the rotator and reaches no memory),
-- the block's power and current, 76.2 mW and 108.9 mA a rail, and the static
-  drop of 1.77% and 1.79% that follows from them (R5).
+  R10 runs through the rotator and reaches no memory),
+- the block's power and current, 76.9 mW and 109.9 mA a rail, and the static
+  drop of 1.09% and 1.08% that follows from them (R10). The worst drop of each
+  rail lies at a history bank, so it rests on the memories' figures most of
+  all.
 
 What the top provides
 ---------------------
