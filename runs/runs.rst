@@ -85,3 +85,47 @@ before the clock tree use ideal clocks and estimated wires.
      - not run
      - 8,227
      - r06_scan_order
+   * - R7
+     - 292b31a
+     - 14
+     - GDS; sign-off timing and clock groups
+     - +91.0
+     - 0
+     - +28.1 / +6.6 (sign-off)
+     - 0 router violations
+     - not run
+     - 
+     - r07_clock_tree
+   * - R8
+     - 45b39a1
+     - 14
+     - GDS; sign-off IR, DRC (three draws), timing and clock groups
+     - +92.2
+     - 0
+     - +7.7 at FF (sign-off)
+     - 0 router violations
+     - 0
+     - 
+     - r08_power_grid
+   * - R9
+     - 3323afd
+     - 14
+     - GDS; sign-off timing, layout, logic and deck groups
+     - +79.7
+     - 0
+     - +17.7 / +6.4 (sign-off)
+     - 0 router violations
+     - 0
+     - 8,424
+     - r09_spare_cells
+   * - R10
+     - 583ccdc
+     - 14
+     - whole sign-off from a clean clone, SIGNOFF PASS; further DRC draws
+     - +65.1
+     - 0
+     - +18.0 / +5.8
+     - 0 router violations
+     - 0
+     - 8,247
+     - r10_signoff

@@ -2,18 +2,18 @@ name,figure,value
 chz,bench_ofdm_out_per_kcycle,204.8
 chz,bench_samples_in_per_kcycle,409.6
 chz,bench_scqam_out_per_kcycle,12.8
-chz,bench_window_begin_ns,6858.5
-chz,bench_window_end_ns,33108.5
-chz,cell_area_um2,8367
+chz,bench_window_begin_ns,6928.5
+chz,bench_window_end_ns,33178.5
+chz,cell_area_um2,8246.78
 chz,core_area_um2,21304.9
 chz,die_area_um2,22611.5
 chz,excepted_endpoints,3354
 chz,exceptions,32
-chz,hold_slack_ns,0.006531
+chz,hold_slack_ns,0.00578
 chz,max_delays_ns,11
 chz,period_ns,1
-chz,power_mw,76.2288
-chz,setup_slack_ns,0.090455
+chz,power_mw,76.8956
+chz,setup_slack_ns,0.065061
 chz,synth_cells,43170
 chz,timed_endpoints,47448
-chz,wire_length_um,297588
+chz,wire_length_um,290449
