@@ -7,7 +7,8 @@ second review of the plan and the requirements followed, with cases found by
 reading alone. Each finding below has its failing case, its severity, the fix
 that is now in the specification, and the test or run that covers it. The state
 column gives the outcome of that test or run, with the run record that shows
-it. Runs R1 to R4 are recorded in the run table.
+it. Runs R1 to R10 are recorded in the run table, and R10 is the whole sign-off
+of the final layout.
 
 First review
 ------------
@@ -31,7 +32,7 @@ First review
        output at B = 6. A split batch keeps its slot's pair assignment.
      - model bank assertion over all slots, with splits at odd and even
        outputs; bench runs ``swap_odd`` and ``swap_even``
-     - passes (model, R5)
+     - passes (model, R10)
    * - DR-2
      - Two SC-QAM channels read in alternate cycles need two different taps
        at once after the fourth cycle, and two store words at each 16-tap
@@ -41,14 +42,14 @@ First review
        Channel c lies in bank (q + c) mod 6.
      - model assertion that one coefficient serves every busy lane; bench run
        ``workload`` bit-exact with both channels
-     - passes (model, R5)
+     - passes (model, R10)
    * - DR-3
      - A store word holds 16 taps, and one read at the start of an SC-QAM batch
        leaves taps 16 to 63 wrong.
      - minor
      - The store is read once every 16 taps and the word held between reads.
      - ``workload`` vectors, whose 64 SC-QAM taps all differ
-     - passes (R5)
+     - passes (R10)
    * - DR-4
      - The sizing rule can select 14 lanes, where an L1 offset of 3 makes
        outputs 2m+2 and 2m+7 read one bank in every cycle.
@@ -66,7 +67,7 @@ First review
      - The synchronized reset forces every clock gate open.
      - bench run ``reset_dsp`` against the model restarted at the reset;
        gate-level runs from random starts
-     - passes (R5)
+     - passes (R10)
    * - DR-6
      - The swap compare had no armed or done state: the count wraps after
        10.5 s and the old set returns, a count of 0 after reset swaps at once,
@@ -76,7 +77,7 @@ First review
      - Arm bit written last and cleared by reset, a single firing compared as a
        signed difference, a done bit, and refused writes until done.
      - bench runs ``swap_odd``, ``swap_even`` and ``swap_past_twice``
-     - passes (R5)
+     - passes (R10)
    * - DR-7
      - ``rst_dsp_n`` clears the read-return register while the acknowledge is
        in the synchronizer, so ``cfg_rdata`` changes at an unrelated time.
@@ -84,21 +85,21 @@ First review
      - The read-return register has no reset and changes only while the
        acknowledge is low.
      - bench run ``reset_read``
-     - passes (R5)
+     - passes (R10)
    * - DR-8
      - A chain stitched by location can end on the first stage of a
        synchronizer, which then fails the crossing check.
      - minor
      - Reset and handshake synchronizer flops are kept out of the chains.
      - sign-off crossing check in both modes; the floorplan and scan check
-     - passes (R5)
+     - passes (R10)
    * - DR-9
      - A 40-bit register at one bit a row needs 40 rows, more than a lane strip
        of 34 rows at 12 lanes.
      - serious
      - Slice columns hold two bits a row, so a 40-bit register takes 20 rows.
      - slice report on the routed database
-     - passes (R5)
+     - passes (R10)
    * - DR-10
      - The east-west widths added up to 175 um against a 170 um core.
      - minor
@@ -112,13 +113,13 @@ First review
      - The crossing uses M6, with the M6 straps over the columns no denser
        than 5.4 um pitch.
      - global route overflow and M6 congestion over the bank columns
-     - passes (R3)
+     - passes (R3, R10)
    * - DR-12
      - A 40-bit ripple accumulator takes about 1.4 ns at the slow corner.
      - minor
      - Parallel-prefix adder in the accumulate loop.
      - placed timing at the slow corner on the accumulate loop
-     - passes (R5)
+     - passes (R10)
 
 Second review
 -------------
@@ -144,7 +145,7 @@ Second review
        second one, so both edges are timed.
      - reset synchronizer structure in the crossing check; timing of the
        reset paths; bench runs ``reset_cfg`` and ``reset_dsp``
-     - passes (R5)
+     - passes (R10)
    * - SR-2
      - The sample input had only an average rate. A legal-looking burst of 64
        samples in 64 cycles needs 96 rotations at three channels where the
@@ -154,7 +155,7 @@ Second review
        cycles, and at most 512 in any 1,250 cycles. Queues and rings are sized
        from it.
      - model schedule checks with the burst pattern; bench run ``limits``
-     - passes (model, R5)
+     - passes (model, R10)
    * - SR-3
      - Nothing cleared the done bit, so after a second arm software reads done
        at once and overwrites the set in use.
@@ -162,7 +163,7 @@ Second review
      - Arming clears done in the same cycle, and writes to the count, the arm
        bit and both OFDM sets are refused from arming until done.
      - bench run ``swap_past_twice``
-     - passes (R5)
+     - passes (R10)
    * - SR-4
      - After ``rst_dsp_n`` the active set and the store contents were
        undefined, and outputs resumed before software could reload the
@@ -171,4 +172,41 @@ Second review
      - Reset selects set A and leaves the store as it is. Each path has an
        enable, cleared by reset, without which its outputs are not sent.
      - bench runs ``enables`` and ``reset_dsp``
-     - passes (R5)
+     - passes (R10)
+
+Later changes
+-------------
+
+After the reviews the layout changed in four ways, and the RTL did not. Each
+change was checked against the findings above that it touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 30 16
+
+   * - change
+     - reason
+     - findings touched, and what covers them
+     - state
+   * - Scan chains ordered by clock gate, then by location
+     - hold buffers on scan links across clock leaves (run R7)
+     - DR-8: no chain may end on a synchronizer; the synchronizers stay out
+       of the chains, checked by the floorplan and scan check and the
+       crossing check in both modes
+     - passes (R10)
+   * - A leaf buffer of its own for each memory clock pin
+     - the memory pins loaded register leaves to 55 ps of slew (run R7)
+     - SR-1 and DR-5 rest on the clock gates and resets, which this leaves as
+       they were; the clock group of the sign-off and the gate-level runs
+     - passes (R10)
+   * - M8 straps of 0.72 um every 5.4 um, five-row via stacks
+     - IR drop of 1.79% after the stacks were cut for rule M6.W.2 (run R8)
+     - DR-11: the stacks take M6 tracks over the bank columns; the global
+       router counts 2.3% less M6 capacity and routes without overflow
+     - passes (R8, R10)
+   * - 500 spare gates after global placement
+     - metal-only changes after tape-out (run R9)
+     - DR-10: the widths of the bands; the spares fill 44.5 um2 of space that
+       the bands already had, and utilization at the start of placement is
+       unchanged
+     - passes (R9, R10)
