@@ -11,9 +11,9 @@ seen at the ports is specified in the document Interface and in the Downstream
 channelizer specification, and the floorplan is derived in the specification's
 Floorplan section.
 
-Every figure in these notes names the run that gave it. The top level is
-integrated against the views of the final layout, so each figure is taken again
-from that layout before release.
+Every figure in these notes names the run that gave it. Release 1.0 is commit
+21413eb (tag ``v1.0``), and its release run R11 built the same routed layout as
+R10, byte for byte, so the figures of R10 are those of the release.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,8 @@ from that layout before release.
        the flow's results
 
 The views check and the clock report of the views run printed the same figures
-as those of R10.
+as those of R10, and ``make views`` in R11 made the views of the release from
+commit 21413eb.
 
 Hand-off views
 --------------

@@ -65,6 +65,18 @@ built again on the changed layout, not from the grid.
      - 0
      - 0
 
+Six rows (commit 5b40a85) gave 1.05% and 1.04%, and passed the clock group
+with 47.0 ps of slew, but the flow's setup at SS fell to +54.8 ps and sign-off's
+hold at FF to +4.4 ps. Five rows gave +86.8 ps in the flow, as R5 did, and were
+kept. Global placement is the same with either grid, and the placement passes
+after it diverge, so these differences in timing and slew are more likely
+placement noise than an effect of the grid. That was not proven.
+
 Each pad cuts the eight M6 tracks that it covers at every M5 strap, so the
 global router counts 2.3% less M6 capacity than with four-row stacks. The
-routed block had no violation and no overflow after repair.
+routed block had no violation and no overflow after repair. With twice the
+stacks, the markers in rules that stock blocks also break, and that the deck
+does not judge, rose: V5.M6.AUX.2 from 4,183 to 5,297 and V7.M8.AUX.2 from 660
+to 1,620 on the default draw. The drop of about 5 mV that remains at a bank
+(its pins, the V4 cuts to M5 and the M8 straps) is inferred as a difference,
+not measured apart.

@@ -129,3 +129,14 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,247
      - r10_signoff
+   * - R11
+     - 21413eb (v1.0)
+     - 14
+     - release run from a clean clone, SIGNOFF PASS with the release bars
+     - +65.1
+     - 0
+     - +18.0 / +5.8
+     - 0 router violations
+     - 0
+     - 8,247
+     - r11_release
