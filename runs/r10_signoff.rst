@@ -150,3 +150,66 @@ leave. Outputs after a reset start with a batch that sets its first-tap flag
 and reloads every hold register. No port therefore differs for an input within
 the specification, and by the design's own bench alone the mutant survives;
 the probe build catches it through the gates that the leftover bits open.
+
+DRC windows
+-----------
+
+The DRC deck of the sign-off command runs on 50 of the die's 247 windows of
+about 10 um (19 columns of 9.666 um by 13 rows of 9.471 um). R10 and the release
+run R11 drew the same 50 windows. Further draws ran on the same routed DEF,
+three at a time, each as ``signoff run signoff/chz.toml --only drc --seed N``
+with 4 to 6 threads and its own ``--out`` (seeds 2 to 4 on R10's GDS, 5 to 13
+on R11's), and every draw passed with no marker in a judged rule:
+
+::
+
+   seed  2: PASS  drc          3 of 3 items passed, 1016 s
+   seed  3: PASS  drc          3 of 3 items passed, 1015 s
+   seed  4: PASS  drc          3 of 3 items passed, 991 s
+   seed  5: PASS  drc          3 of 3 items passed, 1058 s
+   seed  6: PASS  drc          3 of 3 items passed, 1044 s
+   seed  7: PASS  drc          3 of 3 items passed, 594 s
+   seed  8: PASS  drc          3 of 3 items passed, 763 s
+   seed  9: PASS  drc          3 of 3 items passed, 754 s
+   seed 10: PASS  drc          3 of 3 items passed, 763 s
+   seed 11: PASS  drc          3 of 3 items passed, 767 s
+   seed 12: PASS  drc          3 of 3 items passed, 781 s
+   seed 13: PASS  drc          3 of 3 items passed, 772 s
+
+The reports do not list the windows, so ``scripts/drc_windows.py`` places each
+window clip that a draw leaves on the grid, by the centre of its short shapes,
+and counts the windows reached:
+
+::
+
+   windows reached: 194 of 247 (19 x 13 of 9.666 x 9.471 um)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws (runs and seeds)
+     - windows reached
+   * - R10
+     - 50
+   * - R10, seeds 2 to 4
+     - 133
+   * - R11 (the same draw as R10), seeds 5 to 7
+     - 167
+   * - seeds 8 to 10
+     - 184
+   * - seeds 11 to 13
+     - 194
+
+The draws favour windows with cells, and each later seed added only 1 to 14
+windows. The 53 windows that no draw reached were not checked. Of them, 30
+lie mostly over a memory, where only the block's wires and grid run over a
+black box, 13 lie on the outer row or column of the die, and 10 lie elsewhere
+((1, 10), (2, 5), (6, 9), (7, 1), (7, 11), (10, 1), (12, 9), (12, 11),
+(14, 1), (16, 8), as column and row from the south-west corner). The full list:
+
+::
+
+   0,0 0,1 0,2 0,3 0,4 0,11 0,12 1,0 1,1 1,2 1,3 1,4 1,10 2,0 2,1 2,2 2,3 2,5
+   2,12 3,0 3,4 4,0 5,0 5,4 5,8 5,11 6,0 6,1 6,4 6,5 6,7 6,9 7,1 7,11 8,0 8,1
+   8,6 8,11 8,12 9,0 10,0 10,1 10,12 11,12 12,9 12,11 12,12 13,0 14,1 14,12
+   16,8 18,2 18,10
