@@ -93,7 +93,7 @@ The mutants check counts 29 of 30 with the gate probes of the bench's second
 build (``+gate_probes``), which the sign-off command runs as an extra bench.
 That bench does not count at a release, and by the design's own bench alone the
 figures are 27 of 30 and 19 of 20, as in R5. Mutant 2 survives both. The run
-record of R4 gives the reasons, and the bench section of this record gives the
+record of R4 gives the reasons, and the Mutants section below gives the
 argument that no input reaches mutants 2 and 27 at the ports.
 
 Mutants
