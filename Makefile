@@ -37,6 +37,7 @@ SYNTH_SDC := $(SYNTH_DIR)/chz.sdc
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/metal_eco.mk
 
 .PHONY: all synth counts bench equiv signoff-early check clean FORCE
 FORCE:
