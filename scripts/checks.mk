@@ -2,15 +2,20 @@ include tools/checks.mk
 
 CHECKS_DIR := build/checks
 
-# the stage whose layout the checks read: place, cts or route
+# the stage whose layout the checks read: place, cts, route, or eco for the metal-only change on the
+# routed layout
 CHECK_STAGE ?= place
 CHECK_LAYOUT := $(CHECKS_DIR)/$(CHECK_STAGE)
 
 SLVT_DEF ?= $(CHECK_LAYOUT)/chz.def
 SPARE_DEF ?= $(CHECK_LAYOUT)/chz.def
+# after the metal-only change a spare may be used, wired to logic on every side
+SPARE_ARGS ?= $(if $(filter eco,$(CHECK_STAGE)),--allow-used)
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/chz.v
 SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 SCAN_DIR ?= $(CHECKS_DIR)/scan_$(CHECK_STAGE)
+SCAN_OUT_NETLIST ?= $(CHECK_LAYOUT)/chz.v
+SCAN_OUT_DIR ?= $(CHECKS_DIR)/scan_out_$(CHECK_STAGE)
 FOUR_STATE_RTL ?= $(RTL_FILES)
 FOUR_STATE_RTL_DIR ?= $(CHECKS_DIR)/four_state_rtl
 FOUR_STATE_NETLIST ?= $(CHECKS_DIR)/synth/chz.v
@@ -22,10 +27,13 @@ CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
 
 .PHONY: checks checks-faults slvt-share spare-cells scan-shift scan-report four-state four-state-rtl four-state-netlist lane-load views-check
+.PHONY: scan-out-low
 .NOTPARALLEL: checks checks-faults
 
-# the hand-off views exist only for a routed layout
-checks: slvt-share spare-cells scan-shift four-state lane-load $(if $(filter route,$(CHECK_STAGE)),views-check)
+# the hand-off views exist only for a routed layout. scan_out is held low in functional mode only from the
+# metal-only change on.
+checks: slvt-share spare-cells scan-shift four-state lane-load $(if $(filter route,$(CHECK_STAGE)),views-check) \
+	$(if $(filter eco,$(CHECK_STAGE)),scan-out-low)
 
 four-state: four-state-rtl four-state-netlist
 
@@ -33,6 +41,11 @@ four-state: four-state-rtl four-state-netlist
 $(CHECKS_DIR)/place/chz.odb: $(FLOW_RESULTS)/3_place.odb
 $(CHECKS_DIR)/cts/chz.odb: $(FLOW_RESULTS)/4_cts.odb
 $(CHECKS_DIR)/route/chz.odb: $(FLOW_RESULTS)/6_final.odb
+
+# the metal-only change keeps the released chain order. flow/metal_eco.mk, which names its results, is read
+# after this file, so this prerequisite is expanded once every makefile has been read.
+.SECONDEXPANSION:
+$(CHECKS_DIR)/eco/chz.odb: $$(or $$(ECO_RESULTS),ECO_RESULTS-is-not-set)/6_final.odb
 
 # placement writes the chain order long before its database, so a newer chain order means a
 # flow that is running and a database that does not match it.
@@ -66,7 +79,7 @@ slvt-share: $(SLVT_DEF) FORCE
 
 # spare groups complete, placed and tied off
 spare-cells: $(SPARE_DEF) FORCE
-	@python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS))
+	@python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS)) $(SPARE_ARGS)
 
 # scan shift through every chain
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) FORCE
@@ -81,6 +94,17 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) FORCE
 # scan links across clock leaves and gates, and the hold buffers on them
 scan-report: $(SCAN_NETLIST) $(SCAN_CHAINS) FORCE
 	@python3 scripts/scan_report.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+# scan_out low and known in functional mode, bit by bit, on the netlist of the layout (four-state, from
+# reset). the netlist must hold the chains of the chain order, so that scan_out is their end.
+scan-out-low: $(SCAN_OUT_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) FORCE
+	@mkdir -p $(SCAN_OUT_DIR)
+	@rm -f $(SCAN_OUT_DIR)/sim.log
+	@printf '%s\n' $(CHECK_NETLIST_OPTIONS) $(SCAN_OUT_NETLIST) $(CELL_MODELS) $(MEMORY_MODELS) \
+		tests/four_state_tb.sv > $(SCAN_OUT_DIR)/files.f
+	@$(call CHECK_SIMULATE,$(SCAN_OUT_DIR)/files.f,four_state_tb,$(SCAN_OUT_DIR)/sim.log); \
+	python3 scripts/four_state.py --log $(SCAN_OUT_DIR)/sim.log --design "netlist $(SCAN_OUT_NETLIST)" \
+		--status $$? --scan-out-low --netlist $(SCAN_OUT_NETLIST) --chains $(SCAN_CHAINS)
 
 # four-state simulation from reset, RTL and synthesized netlist
 four-state-rtl: $(FOUR_STATE_RTL) FORCE
@@ -163,6 +187,9 @@ $(LAYOUT_FAULTS)/slvt/chz.def: $(SLVT_DEF) tests/faults/slvt_swap.py
 $(LAYOUT_FAULTS)/spare_used/chz.def: $(SPARE_DEF) tests/faults/spare_use.py
 	python3 tests/faults/spare_use.py --def $< --out $@
 
+$(LAYOUT_FAULTS)/spare_half/chz.def: $(SPARE_DEF) tests/faults/spare_rewire.py
+	python3 tests/faults/spare_rewire.py --def $< --mode half --out $@
+
 $(LAYOUT_FAULTS)/scan_open/chz.v: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/faults/break_chain.py
 	python3 tests/faults/break_chain.py --netlist $< --chains $(word 2,$^) --chain 7 --position 40 --mode open --out $@
 
@@ -194,17 +221,23 @@ $(VIEW_FAULTS)/truncated/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.
 
 view_fault = views-check $(1)=$(VIEW_FAULTS)/$(2) VIEW_CHECK_DIR=$(VIEW_FAULTS)/$(dir $(2))run
 
-.PHONY: fault-slvt fault-spare fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+.PHONY: fault-slvt fault-spare fault-spare-half fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+.PHONY: fault-scan-out-unchained fault-scan-out-released
 .PHONY: fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable
 
-checks-faults: fault-slvt fault-spare fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
-	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable)
+checks-faults: fault-slvt fault-spare fault-spare-half fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
+	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable) \
+	$(if $(filter eco,$(CHECK_STAGE)),fault-scan-out-unchained fault-scan-out-released)
 
 fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
 
 fault-spare: $(LAYOUT_FAULTS)/spare_used/chz.def
 	$(call expect_failure,spare,spare-cells SPARE_DEF=$<,^spare_cells read .*(drives|is on .*, not on the group).* FAIL$$)
+
+# a spare with one input on logic, one on the tie net and its output unused, judged as after the change
+fault-spare-half: $(LAYOUT_FAULTS)/spare_half/chz.def
+	$(call expect_failure,spare_half,spare-cells SPARE_DEF=$< SPARE_ARGS=--allow-used,^spare_cells read .*half-rewired.* FAIL$$)
 
 fault-scan-open: $(LAYOUT_FAULTS)/scan_open/chz.v
 	$(call expect_failure,scan_open,scan-shift $(call scan_fault,scan_open),^scan_shift: chain 7 on clk_dsp)
@@ -217,6 +250,18 @@ fault-four-state: $(FAULTS_DIR)/four_state_valid_reset/patched
 
 fault-lane-load: $(FAULTS_DIR)/lane_load_idle_pair/patched
 	$(call expect_failure,lane_load,$(lane_load_fault),^lane_load: [-+][0-9.]+% from the expected load)
+
+# scan_out on a netlist without the chains (the synthesized one) is low for nothing, and on the released
+# routed netlist it shows the ends of the chains. both read the released chain order, which the metal-only
+# change keeps, so that they need no database of the change.
+scan_out_fault = scan-out-low SCAN_OUT_NETLIST=$(1) SCAN_CHAINS=$(CHECKS_DIR)/route/scan_chains.txt \
+	SCAN_OUT_DIR=$(FAULTS_DIR)/$(2)
+
+fault-scan-out-unchained: $(CHECKS_DIR)/synth/chz.v $(CHECKS_DIR)/route/scan_chains.txt
+	$(call expect_failure,scan_out_unchained,$(call scan_out_fault,$<,scan_out_unchained),^four_state: the netlist .* scan flops and the chain order lists)
+
+fault-scan-out-released: $(CHECKS_DIR)/route/chz.v $(CHECKS_DIR)/route/scan_chains.txt
+	$(call expect_failure,scan_out_released,$(call scan_out_fault,$<,scan_out_released),^four_state: scan_out\[[0-9]+\] .*unknown in .* first at [0-9.]+ ns)
 
 fault-views-pin: $(VIEW_FAULTS)/pin_removed/chz_ss.lib
 	$(call expect_failure,views_pin,$(call view_fault,VIEW_LIB_SLOW,pin_removed/chz_ss.lib),^FAIL slow model: pin smp_in_valid of the abstract is missing)

@@ -15,6 +15,10 @@ module four_state_tb;
   // the synchronizer takes two edges and the synchronous reset a third
   localparam int RESET_ACTS = 4;
 
+  // scan_out bit c is the end of chain c, and chain 15 shifts on clk_cfg
+  localparam int CHAINS = 16;
+  localparam int CFG_CHAIN = 15;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h001;
   localparam logic [11:0] REG_STATUS = 12'h002;
@@ -115,17 +119,45 @@ module four_state_tb;
     end
   endfunction
 
+  // each scan_out bit alone, sampled on its chain's clock: unknown or high is bad
+  int bit_checked [CHAINS];
+  int bit_unknown [CHAINS];
+  int bit_high [CHAINS];
+  realtime bit_first_bad [CHAINS];
+
+  initial
+    for (int c = 0; c < CHAINS; c++) begin
+      bit_checked[c] = 0;
+      bit_unknown[c] = 0;
+      bit_high[c] = 0;
+      bit_first_bad[c] = -1.0;
+    end
+
+  function automatic void judge_bit(input int chain);
+    bit_checked[chain]++;
+    if ($isunknown(scan_out[chain]))
+      bit_unknown[chain]++;
+    else if (scan_out[chain] !== 1'b0)
+      bit_high[chain]++;
+    if (scan_out[chain] !== 1'b0 && bit_first_bad[chain] < 0.0)
+      bit_first_bad[chain] = $realtime;
+  endfunction
+
   always @(negedge clk_dsp)
     if (dsp_known) begin
       judge(0, 16'(ofdm_out_valid));
       judge(1, 16'(scq_out_valid));
       judge(3, {1'b0, scan_out[14:0]});
+      for (int c = 0; c < CHAINS; c++)
+        if (c != CFG_CHAIN)
+          judge_bit(c);
     end
 
   always @(negedge clk_cfg)
     if (cfg_known) begin
       judge(2, 16'(cfg_ack));
       judge(4, 16'(scan_out[15]));
+      judge_bit(CFG_CHAIN);
     end
 
   // sample input at the regular rate of 512 samples a frame
@@ -213,6 +245,10 @@ module four_state_tb;
     for (int i = 0; i < 5; i++)
       $display("FOUR_STATE output %s checked %0d unknown %0d high %0d first_unknown_ns %0.3f",
                names[i], checked[i], unknown[i], high[i], first_unknown[i]);
+    for (int c = 0; c < CHAINS; c++)
+      $display("FOUR_STATE scan_out %0d clock %s checked %0d unknown %0d high %0d first_bad_ns %0.3f",
+               c, c == CFG_CHAIN ? "clk_cfg" : "clk_dsp", bit_checked[c], bit_unknown[c], bit_high[c],
+               bit_first_bad[c]);
     $display("FOUR_STATE samples %0d acknowledges %0d end_ns %0.1f", samples, acks, $realtime);
     $finish;
   end
