@@ -38,6 +38,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/metal_eco.mk
+include eco/eco.mk
 
 .PHONY: all synth counts bench equiv signoff-early check clean FORCE
 FORCE:
@@ -199,7 +200,7 @@ check-placed-faults: $(addprefix $(PLACED_FAULTS_DIR)/,macro_outside_core.odb su
 # continuous integration, on every landing
 CI_DIR := build/ci
 CI_CORES := 8
-CI_STEPS := ci-function place place-check check-placed equiv signoff-early
+CI_STEPS := ci-function eco-function place place-check check-placed equiv signoff-early
 CI_SUMMARY := ^SIGNOFF |Verdict|^placed check|^floorplan check|^slice report: (PASS|FAIL)|^Design area
 
 ci-function:
@@ -237,7 +238,8 @@ slice-report: $(FLOW_RESULTS)/6_final.def
 	python3 flow/slice_report.py --sites $(FLOW_PLAN)/slice.csv --def $<
 
 # whole sign-off: every stage to GDS and the views, the sign-off command, then the project's
-# own checks on the routed layout. every step runs, and the target fails if any failed.
+# own checks on the routed layout, and the same for the metal-only change after it. every
+# step runs, and the target fails if any failed.
 SIGNOFF_CORES ?= 12
 # --record after a change that moves the main figures, --release for a release
 SIGNOFF_ARGS ?=
@@ -253,4 +255,5 @@ signoff: gds views
 	    echo "FAIL $$step, log build/logs/$$step.log"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
