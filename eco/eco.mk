@@ -24,6 +24,7 @@ design["files"] = copies(design["files"])
 design["inc"] = copies(design.get("inc"))
 for key in ("files", "inc"):
     design["bench"][key] = copies(design["bench"].get(key))
+design["flow"]["sdc"] = copies(design["flow"].get("sdc"))
 print(json.dumps(design, indent=2))
 endef
 
@@ -75,8 +76,11 @@ $(ECO_RESULTS)/scan_chains.txt: $(FLOW_RESULTS)/scan_chains.txt
 # alone, which takes those results as old and so never reaches back into the flow. the top
 # Makefile is left out because its .SECONDARY lets make look past -o. views older than the
 # layout would then stand, so they are cleared first when the layout is newer than the manifest.
+# the change's functional constraints are the patched copy's
+ECO_FUNC_SDC := $(ECO_SOURCE)/constraints/chz_func.sdc
+
 .PHONY: eco-views
-eco-views: $(ECO_RESULTS)/scan_chains.txt
+eco-views: $(ECO_RESULTS)/scan_chains.txt $(ECO_DESIGN_JSON)
 	@for file in $(ECO_FINAL); do \
 	  [ -s $$file ] || { echo "$$file is missing, so the views can't be made"; exit 1; }; \
 	done
@@ -85,7 +89,9 @@ eco-views: $(ECO_RESULTS)/scan_chains.txt
 	fi
 	FLOW_VARIANT=$(ECO_VARIANT) $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk --eval=.DELETE_ON_ERROR: \
 	  SHELL=$(SHELL) FLOW_RESULTS=$(ECO_RESULTS) FLOW_LOGS=$(ECO_LOGS) VIEWS=$(ECO_VIEWS) \
-	  $(addprefix -o ,$(ECO_FINAL)) $(ECO_VIEW_FILES)
+	  FLOW_SDC=$(ECO_FUNC_SDC) TIMING_SDC_FILE=$(FLOW_ROOT)/$(ECO_FUNC_SDC) \
+	  $(addprefix -o ,$(ECO_FINAL)) $(filter-out %/chz_func.sdc,$(ECO_VIEW_FILES))
+	cp $(ECO_FUNC_SDC) $(ECO_VIEWS)/chz_func.sdc
 	@{ echo "# release $(ECO_RELEASE), a metal-only change on the layout of release 1.0"; \
 	  echo "# file corner_or_mode step commit"; \
 	  commit=$$(git -C $(FLOW_ROOT) rev-parse --short HEAD); \

@@ -1,4 +1,5 @@
 Release 1.1: the ID register carries metal revision 1, and the bench expects it.
+scan_out is held low in functional mode, so the setup exception to it there goes.
 
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
@@ -26,3 +27,14 @@ Release 1.1: the ID register carries metal revision 1, and the bench expects it.
    localparam logic [31:0] OFDM_EN = 32'h1;
    localparam logic [31:0] SCQAM_EN = 32'h2;
    localparam logic [31:0] ARMED = 32'h01;
+--- a/constraints/chz_func.sdc
++++ b/constraints/chz_func.sdc
+@@ -92,8 +92,6 @@
+ set_output_delay {*}$cfg -min 0 $scan_out_cfg
+ # scan_in feeds only the scan inputs of the flops, which scan_en ignores in this mode, so setup is left to the shift mode and hold stays
+ set_false_path -setup -from [get_ports {scan_in[*]}]
+-# scan_out carries chain data that nothing samples in this mode, so setup is left to the shift mode and hold stays
+-set_false_path -setup -to [get_ports {scan_out[*]}]
+ 
+ # register port crossings
+ set request [delete_from_list [get_cells {u_regs.request*}] [get_cells {u_regs.request_sync.*}]]

@@ -7,9 +7,10 @@ synth = "build/eco/synth/chz.v"
 def = "build/flow/results/asap7/chz/eco/6_final.def"
 gds = "build/flow/results/asap7/chz/eco/6_final.gds"
 
+# the change holds scan_out low in this mode, so the patched copy drops the setup exception to it
 [[mode]]
 name = "func"
-sdc = ["constraints/chz_func.sdc"]
+sdc = ["build/eco/src/constraints/chz_func.sdc"]
 
 [[mode]]
 name = "shift"
