@@ -52,3 +52,31 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_MAKE) do-gds
+
+# the paths that the change joins, before and after it, in each mode
+.PHONY: eco-paths
+eco-paths: $(ECO_RESULTS)/6_final.odb
+	$(foreach variant,base $(ECO_VARIANT),$(foreach mode,func shift,\
+	  $(FLOW_MAKE) FLOW_VARIANT=$(variant) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_paths.tcl \
+	    RUN_LOG_NAME_STEM=eco_paths_$(mode) ECO_MODE=$(mode) ECO_PATHS=$(ECO_REPORTS)/paths_$(variant)_$(mode).txt > /dev/null &&)) \
+	grep -h -E '^(layout|mode|read_data|scan_out)' $(ECO_REPORTS)/paths_*.txt | cut -c 1-200
+
+# masks that the change alters, from the two GDS files layer by layer
+.PHONY: eco-masks
+eco-masks: $(ECO_REPORTS)/masks.txt
+	@cat $<
+
+$(ECO_REPORTS)/masks.txt: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(FLOW_ROOT)/scripts/mask_diff.py
+	mkdir -p $(@D)
+	python3 $(FLOW_ROOT)/scripts/mask_diff.py --before $(FLOW_RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
+	  --layers $(FLOW_KIT)/KLayout/asap7.lyp > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# picture of the changed layout, with the change's nets in focus and its spares marked
+$(FLOW_WORK)/layout_eco.png: $(ECO_RESULTS)/6_final.def $(FLOW_ROOT)/flow/eco_picture.tcl
+	PICTURE_LEFS="$(ECO_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_NETS=$(ECO_RESULTS)/6_0_touched.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/eco_picture.tcl > $(FLOW_WORK)/layout_eco.log 2>&1 \
+	  || { tail -n 20 $(FLOW_WORK)/layout_eco.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(FLOW_WORK)/layout_eco.png
