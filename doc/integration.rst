@@ -12,8 +12,8 @@ channelizer specification, and the floorplan is derived in the specification's
 Floorplan section.
 
 Every figure in these notes names the run that gave it. Release 1.0 is commit
-21413eb (tag ``v1.0``), and its release run R11 built the same routed layout as
-R10, byte for byte, so the figures of R10 are those of the release.
+21413eb, and its release run R11 built the same routed layout as R10, byte for
+byte, so the figures of R10 are those of the release.
 
 .. list-table::
    :header-rows: 1

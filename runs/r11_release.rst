@@ -1,7 +1,7 @@
 R11: release 1.0
 ================
 
-Release 1.0 is commit 21413eb, tagged ``v1.0``. It carries the layout of R10
+Release 1.0 is commit 21413eb. It carries the layout of R10
 and the hand-off views, integration notes and review table that go with it.
 In a clean clone of that commit with an empty build folder, a first call of
 ``make signoff SIGNOFF_ARGS="--release --record"`` built every stage from
