@@ -177,8 +177,9 @@ Second review
 Later changes
 -------------
 
-After the reviews the layout changed in four ways, and the RTL did not. Each
-change was checked against the findings above that it touches.
+After the reviews the layout of release 1.0 changed in four ways, and the RTL
+did not. Release 1.1 then changed the logic of that layout in its metal layers
+alone. Each change was checked against the findings above that it touches.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,17 @@ change was checked against the findings above that it touches.
        the bands already had, and utilization at the start of placement is
        unchanged
      - passes (R9, R10)
+   * - Release 1.1, metal revision 1: each ``scan_out`` bit held low while
+       ``scan_mode`` is low, and the revision in ``ID`` bits 7:4, both built
+       from spare cells in the metal layers alone
+     - an undefined, toggling ``scan_out`` bus at the top in functional mode,
+       since each bit showed a flop without reset, and no way for software to
+       tell the steppings apart (minor)
+     - DR-8: the chains and their order stay as released, with the
+       synchronizers out of them; DR-7: the read-return register keeps its
+       clock gate and stays without reset, and only its next value at address
+       0x000 changes. Covered by the ``scan-out-low`` check on the routed
+       netlist of the change, the patched bench, whose ``ID`` reads expect revision 1,
+       and the sign-off run R12 with scan shift, the crossing check in both
+       modes and equivalence against the patched RTL
+     - not yet run (R12)

@@ -143,11 +143,27 @@ Ports
      - 16
      - out
      - chain's clock
-     - scan chain outputs
+     - scan chain outputs, low while ``scan_mode`` is low (revision 1)
 
-Every output comes from a register. In functional mode ``scan_en`` and
-``scan_mode`` are low. Each ``scan_out`` bit shows the last flip-flop of its
-chain, which has no reset, so it has no defined value outside test mode.
+Every functional output comes from a register. In functional mode
+``scan_en`` and ``scan_mode`` are low, and ``scan_mode`` is static in either
+mode. In test mode each ``scan_out`` bit shows the last flip-flop of its chain
+at every revision of the layout. What the top sees on ``scan_out`` in
+functional mode depends on the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - ``scan_out`` in functional mode
+   * - 0
+     - 1.0
+     - the last flip-flop of each chain, which has no reset, so each bit is
+       unknown after power-up and toggles while the block runs
+   * - 1
+     - 1.1
+     - low, as soon as ``scan_mode`` is low and without a reset
 
 Register port
 -------------
@@ -164,8 +180,10 @@ Registers
 ---------
 
 Addresses are word addresses. Reads of an address that is not listed return
-zero, and writes to it are ignored. Every register below lives in ``clk_dsp`` and
-is cleared by ``rst_dsp_n`` unless the table says otherwise.
+zero, and writes to it are ignored. Every register below lives in ``clk_dsp``
+and is cleared by ``rst_dsp_n`` unless the table says otherwise. ``REVISION``
+is the metal revision of the layout, 0 for release 1.0 and 1 for release 1.1
+(see the Downstream channelizer specification, Metal revisions).
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +195,8 @@ is cleared by ``rst_dsp_n`` unless the table says otherwise.
    * - 0x000
      - ``ID``
      - read
-     - 0x43485A00 + ``LANES``
+     - 0x43485A00 + (``REVISION`` << 4) + ``LANES``, so 0x43485A0E at revision
+       0 and 0x43485A1E at revision 1 with 14 lanes
    * - 0x001
      - ``CTRL``
      - read, write

@@ -767,8 +767,9 @@ The block has full scan. After the floorplan, every flip-flop except those of
 the synchronizers is replaced by a scan flop of the same drive (``SDFHx1`` to
 ``SDFHx3``), whose scan enable is ``scan_en``. The chains are stitched by
 clock gate and location after the first global placement. The RTL ties
-``scan_out`` low, and the stitching connects each output to the last flop of
-its chain instead.
+``scan_out`` low, and the stitching connects the output buffer of each port to
+the last flop of its chain instead. From metal revision 1 on, that buffer takes
+the AND of the last flop and ``scan_mode`` (see Metal revisions).
 
 .. list-table::
    :header-rows: 1
@@ -835,6 +836,24 @@ that drives it. R10 includes the 500 spare cells and their 50 tie cells.
 In shift mode both clocks run at 10 ns, with ``scan_en`` and ``scan_mode``
 high. ``scan_en`` is also the test input of every clock gate, so all gates are
 open while the chains shift. In functional mode both test inputs are low.
+``scan_mode`` is static in either mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_mode``
+     - ``scan_out[i]`` at revision 0
+     - ``scan_out[i]`` at revision 1
+   * - high (test)
+     - the last flop of chain i
+     - the last flop of chain i
+   * - low (functional)
+     - the last flop of chain i, which has no reset, so the value is unknown
+       after power-up and changes with the data
+     - low
+
+At revision 1 the gate in front of each port is combinational, so ``scan_out``
+is low as soon as ``scan_mode`` is low and needs no reset.
 
 ``scan_mode`` takes each reset input past its synchronizer. With ``scan_mode``
 high, the reset pin of each domain drives the synchronous resets and the
@@ -843,6 +862,99 @@ a pipeline of unscanned flops. The two flops of each reset synchronizer and of
 each handshake synchronizer of the register port stay plain flip-flops, and
 no chain passes through them. A chain therefore never ends on the first stage
 of a synchronizer, and the crossing checks see the synchronizers unchanged.
+
+Metal revisions
+---------------
+
+A logic change after release 1.0 is made in the metal layers alone, with the
+spare cells that the base layers carry (see the integration notes, Spare
+cells). The parameter ``REVISION`` of the register block counts these changes.
+The ``ID`` register carries it in bits 7:4, above ``LANES`` (see the document
+Interface, Registers), so that software can tell the revisions apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REVISION``
+     - release
+     - logic change on the layout of release 1.0
+   * - 0
+     - 1.0
+     - none
+   * - 1
+     - 1.1
+     - ``scan_out`` low while ``scan_mode`` is low, and ``REVISION`` in ``ID``
+
+A metal revision keeps the following from the released layout, and its
+sign-off starts from the released routed DEF and fails if any of them differ:
+
+- the base layers, so no cell is added, removed, resized or moved, fill
+  included
+- the pins, their order along each edge, and the outline
+- the clock tree
+- M8 and M9 with V7 and V8, so the power grid above M7 stays whole and the
+  change's wires lie on M7 and below
+
+The scan chain order of the released layout is kept as well. The RTL,
+scripts and constraints of release 1.0 stay frozen, so that its database is
+still rebuilt byte for byte. The RTL, testbench and functional constraints of
+revision 1 are the frozen ones with the patch ``eco/rev1.patch``, which the
+build applies to a copy. It sets ``REVISION`` to 1, and it drops the
+functional-mode setup exception to ``scan_out``, because no path reaches
+``scan_out`` in that mode once it is held low. The routed netlist of revision 1
+must be equivalent to the patched RTL. The RTL ties ``scan_out`` low, so the
+equivalence check leaves the scan outputs out, and the gates in front of them
+are verified by simulation of the routed netlist instead: the chains must
+shift in test mode, and every ``scan_out`` bit must be known and low after
+reset in functional mode.
+
+**Revision 1.** Each logic change is an AND or an OR built from a spare
+``NAND2x1`` and a spare ``INVx2``.
+
+- The output buffer of each ``scan_out`` port stays, and its input becomes the
+  AND of the chain's last flop and ``scan_mode``. ``scan_mode`` reaches the 16
+  NAND2 gates through a chain of four spare ``BUFx2`` (nets
+  ``scan_mode_hold0`` to ``scan_mode_hold3``), fed from the buffered
+  ``scan_mode`` net of the released layout. The buffers follow one another,
+  and each drives the four NAND2 inputs nearest it.
+- Bit 4 of the read-return register's next value becomes the old value OR the
+  decode of command address 0x000. The NAND2 takes the complement of the old
+  value and the complement of the ``ID`` address decode, a net that synthesis
+  had already made. The INVx2 drives the inverter in front of the register's
+  bit 4, whose wire to the register stays.
+
+The two changes use 38 of the 500 spares. ``LANES`` fits bits 3:0 at 10, 12
+and 14 lanes, so revision 1 sets bit 4 of ``ID`` alone, and every other
+register reads as before.
+
+**Making a revision.** ``make eco-layout`` runs the change as a stage of its
+own on the routed layout of release 1.0:
+
+1. The logic is found by simulating the released routed netlist with random
+   words: the input of each ``scan_out`` port's buffer, the nets that carry
+   ``scan_mode``, and the complement of the ``ID`` address decode in the cone
+   of the read-return register. The stage stops if a port is not driven by a
+   buffer, if a bit of ``ID`` would have to fall, which an OR cannot do, or if
+   the bit is already set at that address.
+2. Each gate takes the free spare of its type nearest the centre of the pins
+   that it takes over, counted through the gates that it feeds. The spares are
+   found by query of the released database, and a spare is free while every
+   input lies on its group's tie net. The old wire reaches those pins on the
+   lower layers, so a spare close to them joins it there and leaves the upper
+   layers alone.
+3. The spares are rewired in the released database, and the nets that the
+   change touches are listed.
+4. The touched nets are routed in a session of their own, in which every other
+   net's wiring is held as special wiring, because the router would otherwise
+   move other wires to make way and tidy their patches. A touched net keeps
+   its sound wire, and new nets are routed on M1 to M3.
+5. The wiring of the touched nets is spliced into the rewired design, and the
+   database is read from the result.
+6. The final report (database, DEF, netlist and parasitics) and the GDS merge
+   follow as for release 1.0, and the hand-off views are built from them.
+
+``make signoff`` builds and signs off release 1.0 and then revision 1, so both
+releases stay buildable.
 
 Filter responses
 ----------------
