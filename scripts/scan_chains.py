@@ -6,6 +6,7 @@ from collections import defaultdict
 
 BUFFER = re.compile(r'^(BUF|HB)\w*_ASAP7')
 INVERTER = re.compile(r'^INV\w*_ASAP7')
+NAND = re.compile(r'^NAND2\w*_ASAP7')
 INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', re.S | re.M)
 PIN = re.compile(r'\.(\w+)\s*\(\s*(\\\S+\s|[^)\s]+)\s*\)')
 
@@ -32,17 +33,37 @@ def read_netlist(path):
     return cells, pins_of, drivers
 
 
-# the flop or input port behind buffers and inverters, and the inverters passed
+# the flop or input port behind buffers and inverters, the inverters passed, and whether a
+# NAND2 with scan_mode on its other input gates the path
 def source(net, cells, pins_of, drivers):
     inversions = 0
+    gated = False
     while net in drivers:
         name, pin = drivers[net]
         if INVERTER.match(cells[name]):
             inversions += 1
+        elif NAND.match(cells[name]) and not gated:
+            sides = [pins_of[name][input] for input in ('A', 'B')]
+            modes = [side for side in sides if source_only_buffers(side, cells, pins_of, drivers) == 'scan_mode']
+            if len(modes) != 1:
+                return name, inversions, gated
+            inversions += 1
+            gated = True
+            net = sides[1] if modes[0] == sides[0] else sides[0]
+            continue
         elif not BUFFER.match(cells[name]):
-            return name, inversions
+            return name, inversions, gated
         net = pins_of[name]['A']
-    return net, inversions
+    return net, inversions, gated
+
+
+def source_only_buffers(net, cells, pins_of, drivers):
+    while net in drivers:
+        name, pin = drivers[net]
+        if not BUFFER.match(cells[name]):
+            return name
+        net = pins_of[name]['A']
+    return net
 
 
 def main():
@@ -64,6 +85,7 @@ def main():
     cells, pins_of, drivers = read_netlist(args.netlist)
     errors = []
     ports = {}
+    gates = {}
     for chain, flops in sorted(chains.items()):
         flops.sort()
         if [position for position, _ in flops] != list(range(len(flops))):
@@ -77,21 +99,22 @@ def main():
             continue
         scan_in = f'scan_in[{chain}]'
         scan_out = f'scan_out[{chain}]'
-        head, inversions = source(pins_of[names[0]]['SI'], cells, pins_of, drivers)
-        if head != scan_in:
+        head, inversions, gated = source(pins_of[names[0]]['SI'], cells, pins_of, drivers)
+        if head != scan_in or gated:
             errors.append(f'chain {chain}: the first flop {names[0]} is fed by {head}, not {scan_in}')
         for previous, flop in zip(names, names[1:]):
-            feed, count = source(pins_of[flop]['SI'], cells, pins_of, drivers)
-            if feed != previous:
+            feed, count, gated = source(pins_of[flop]['SI'], cells, pins_of, drivers)
+            if feed != previous or gated:
                 errors.append(f'chain {chain}: {flop} is fed by {feed}, not {previous}')
                 break
             inversions += count
-        tail, count = source(scan_out, cells, pins_of, drivers)
+        tail, count, gated = source(scan_out, cells, pins_of, drivers)
         if tail != names[-1]:
             errors.append(f'chain {chain}: {scan_out} is driven by {tail}, not the last flop {names[-1]}')
         # every scan flop drives the chain from QN
         inversions += count + len(names)
         ports[chain] = (scan_in, scan_out, 'inverted' if inversions % 2 else 'true')
+        gates[chain] = 'scan_mode' if gated else 'none'
 
     if errors:
         for error in errors:
@@ -99,10 +122,12 @@ def main():
         sys.exit(1)
 
     with open(args.out, 'w') as out:
-        out.write('# chain clock length scan_in scan_out scan_out_polarity\n')
+        # from release 1.1 on each scan_out is held low unless scan_mode is high
+        gated = any(gate != 'none' for gate in gates.values())
+        out.write('# chain clock length scan_in scan_out scan_out_polarity' + (' scan_out_gate' if gated else '') + '\n')
         for chain, flops in sorted(chains.items()):
             clock, = clocks[chain]
-            out.write(f'chain {chain} {clock} {len(flops)} {" ".join(ports[chain])}\n')
+            out.write(f'chain {chain} {clock} {len(flops)} {" ".join(ports[chain])}' + (f' {gates[chain]}' if gated else '') + '\n')
         out.write('# chain position clock instance, in shift order from scan_in\n')
         for chain, flops in sorted(chains.items()):
             clock, = clocks[chain]
