@@ -69,7 +69,8 @@ eco-masks: $(ECO_REPORTS)/masks.txt
 $(ECO_REPORTS)/masks.txt: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(FLOW_ROOT)/scripts/mask_diff.py
 	mkdir -p $(@D)
 	python3 $(FLOW_ROOT)/scripts/mask_diff.py --before $(FLOW_RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
-	  --layers $(FLOW_KIT)/KLayout/asap7.lyp > $@.new || { cat $@.new; exit 1; }
+	  --layers $(FLOW_KIT)/KLayout/asap7.lyp --die $(shell sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1e-3 \2e-3/p' \
+	  $(ECO_RESULTS)/6_final.def) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 # picture of the changed layout, with the change's nets in focus and its spares marked

@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--changed", help="file whose 'windows with changes' line lists windows that must be reached")
     parser.add_argument("draws", nargs="+", help="--out folders of sign-off runs that ran drc")
     args = parser.parse_args()
 
@@ -77,6 +78,20 @@ def main():
     if missing:
         print("not reached (column, row from the south-west corner): "
               + " ".join(f"{x},{y}" for x, y in missing))
+    if args.changed:
+        wanted = set()
+        for line in open(args.changed):
+            if "windows with changes:" in line:
+                for word in line.rsplit("):", 1)[1].split():
+                    column, row = word.split(",")
+                    wanted.add((int(column), int(row)))
+        if not wanted:
+            print(f"FAIL {args.changed}: no windows with changes listed")
+            failed += 1
+        unreached = sorted(wanted - reached)
+        print(f"windows with changes reached: {len(wanted) - len(unreached)} of {len(wanted)}")
+        if unreached:
+            print("windows with changes not reached: " + " ".join(f"{x},{y}" for x, y in unreached))
     return 1 if failed else 0
 
 

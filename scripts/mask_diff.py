@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import time
@@ -25,6 +26,9 @@ def main():
     parser.add_argument("--before", required=True, help="GDS of the released layout")
     parser.add_argument("--after", required=True, help="GDS after the change")
     parser.add_argument("--layers", required=True, help="the kit's layer properties, for the names")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die size, to list the windows that hold changes")
+    parser.add_argument("--window", type=float, default=10.0)
     args = parser.parse_args()
 
     names = layer_names(args.layers)
@@ -44,6 +48,12 @@ def main():
 
     store = db.DeepShapeStore()
     changed = {}
+    windows = set()
+    if args.die:
+        columns = math.ceil(args.die[0] / args.window - 1e-9)
+        rows = math.ceil(args.die[1] / args.window - 1e-9)
+        pitch_x = args.die[0] / columns
+        pitch_y = args.die[1] / rows
     started = time.time()
     for layer in sorted(layers):
         regions = []
@@ -56,6 +66,12 @@ def main():
         difference = regions[0] ^ regions[1]
         if not difference.is_empty():
             changed[layer] = (difference.count(), difference.area() * before.dbu * before.dbu)
+            if args.die:
+                for polygon in difference.each():
+                    box = polygon.bbox().to_dtype(before.dbu)
+                    for column in range(int(box.left // pitch_x), int(box.right // pitch_x) + 1):
+                        for row in range(int(box.bottom // pitch_y), int(box.top // pitch_y) + 1):
+                            windows.add((min(column, columns - 1), min(row, rows - 1)))
 
     drawn = {}
     for layer, (count, area) in changed.items():
@@ -67,6 +83,9 @@ def main():
     others = sorted(set(drawn) - set(ROUTING))
     for name in others:
         print(f"mask_diff: {name} changed {'; '.join(drawn[name])}")
+    if args.die:
+        print(f"mask_diff: windows with changes: {len(windows)} of {columns * rows} "
+              f"(column, row from the south-west corner): " + " ".join(f"{x},{y}" for x, y in sorted(windows)))
     print("mask_diff: changed masks: " + (" ".join(name for name in ROUTING + others if name in drawn) or "none"))
     problems = []
     if not changed:
