@@ -46,6 +46,9 @@ set output_load 5
 
 # the test controls are held by case analysis in every mode, so no model can carry an arc for them
 set static_ports {scan_en scan_mode}
+# outputs that the functional model holds constant (scan_out from the metal revision 1 on), which
+# must then carry no arc
+set constant_outputs [expr {[info exists ::env(VIEW_CONSTANT_OUTPUTS)] ? $::env(VIEW_CONSTANT_OUTPUTS) : {}}]
 
 # abstract and models as the top reads them
 foreach file [list $::env(VIEW_TECH_LEF) $::env(VIEW_LEF)] {
@@ -117,13 +120,25 @@ foreach corner $corners {
   set with_arcs 0
   dict for {pin direction} $abstract_pins {
     if {$pin in $static_ports} continue
+    set constant 0
+    foreach pattern $constant_outputs {
+      if {[string match $pattern $pin]} {
+        set constant 1
+      }
+    }
+    if {$constant} {
+      if {[dict exists $carried $pin]} {
+        fail "$corner model: port $pin should be constant but has a timing arc"
+      }
+      continue
+    }
     if {[dict exists $carried $pin]} {
       incr with_arcs
     } else {
       fail "$corner model: port $pin has no timing arc"
     }
   }
-  puts "$corner model [file tail [dict get $liberty $corner]]: $with_arcs of [dict size $abstract_pins] ports with arcs, no arc on the static [join $static_ports {, }]"
+  puts "$corner model [file tail [dict get $liberty $corner]]: $with_arcs of [dict size $abstract_pins] ports with arcs, no arc on the static [join $static_ports {, }][expr {[llength $constant_outputs] ? " and the constant [join $constant_outputs {, }]" : ""}]"
 }
 if {$failures} {
   finish

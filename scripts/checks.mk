@@ -141,12 +141,14 @@ VIEW_CLOCKS_SLOW ?= $(VIEWS)/chz_ss_clocks.txt
 VIEW_CLOCKS_FAST ?= $(VIEWS)/chz_ff_clocks.txt
 VIEW_PORTS_SLOW ?= $(VIEWS)/chz_ss_ports.txt
 VIEW_PORTS_FAST ?= $(VIEWS)/chz_ff_ports.txt
+# from the metal revision 1 on scan_out is low in functional mode, so its models carry no arc for it
+VIEW_CONSTANT_OUTPUTS ?= $(if $(filter eco,$(CHECK_STAGE)),scan_out*)
 VIEW_INPUTS = $(VIEW_LEF) $(VIEW_LIB_SLOW) $(VIEW_LIB_FAST) $(VIEW_CLOCKS_SLOW) $(VIEW_CLOCKS_FAST) \
 	$(VIEW_PORTS_SLOW) $(VIEW_PORTS_FAST)
 
 views-check: $(VIEW_INPUTS) FORCE
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@VIEW_TECH_LEF=$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef VIEW_LEF=$(VIEW_LEF) \
+	@VIEW_TECH_LEF=$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef VIEW_LEF=$(VIEW_LEF) VIEW_CONSTANT_OUTPUTS='$(VIEW_CONSTANT_OUTPUTS)' \
 		VIEW_LIB_SLOW=$(VIEW_LIB_SLOW) VIEW_LIB_FAST=$(VIEW_LIB_FAST) \
 		VIEW_DRIVER_LIB_SLOW=$(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
 		VIEW_DRIVER_LIB_FAST=$(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
@@ -222,12 +224,12 @@ $(VIEW_FAULTS)/truncated/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.
 view_fault = views-check $(1)=$(VIEW_FAULTS)/$(2) VIEW_CHECK_DIR=$(VIEW_FAULTS)/$(dir $(2))run
 
 .PHONY: fault-slvt fault-spare fault-spare-half fault-scan-open fault-scan-skip fault-four-state fault-lane-load
-.PHONY: fault-scan-out-unchained fault-scan-out-released
+.PHONY: fault-scan-out-unchained fault-scan-out-released fault-views-constant
 .PHONY: fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable
 
 checks-faults: fault-slvt fault-spare fault-spare-half fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
 	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable) \
-	$(if $(filter eco,$(CHECK_STAGE)),fault-scan-out-unchained fault-scan-out-released)
+	$(if $(filter eco,$(CHECK_STAGE)),fault-scan-out-unchained fault-scan-out-released fault-views-constant)
 
 fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
@@ -262,6 +264,11 @@ fault-scan-out-unchained: $(CHECKS_DIR)/synth/chz.v $(CHECKS_DIR)/route/scan_cha
 
 fault-scan-out-released: $(CHECKS_DIR)/route/chz.v $(CHECKS_DIR)/route/scan_chains.txt
 	$(call expect_failure,scan_out_released,$(call scan_out_fault,$<,scan_out_released),^four_state: scan_out\[[0-9]+\] .*unknown in .* first at [0-9.]+ ns)
+
+# the released models carry arcs on scan_out, which those of the change must not
+fault-views-constant: $(VIEWS)/chz_ss.lib $(VIEWS)/chz_ff.lib
+	$(call expect_failure,views_constant,views-check VIEW_CONSTANT_OUTPUTS='scan_out*' \
+	  VIEW_CHECK_DIR=$(FAULTS_DIR)/views_constant,^FAIL slow model: port scan_out\[[0-9]+\] should be constant but has a timing arc)
 
 fault-views-pin: $(VIEW_FAULTS)/pin_removed/chz_ss.lib
 	$(call expect_failure,views_pin,$(call view_fault,VIEW_LIB_SLOW,pin_removed/chz_ss.lib),^FAIL slow model: pin smp_in_valid of the abstract is missing)
