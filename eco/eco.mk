@@ -118,7 +118,8 @@ eco-function: $(ECO_DESIGN_JSON)
 # whole sign-off of the change: layout and views, the sign-off command, then the project's own
 # checks on the changed layout. every step runs, and the target fails if any failed.
 ECO_BUILD_STEPS := eco-synth eco-layout eco-views
-ECO_CHECK_STEPS := scan-shift scan-out-low spare-cells slvt-share views-check eco-slice-report eco-equiv
+ECO_CHECK_STEPS := scan-shift scan-out-low spare-cells slvt-share views-check eco-slice-report eco-equiv \
+  eco-paths eco-masks eco-picture
 ECO_CHECK_ARGS = CHECK_STAGE=eco SPARE_DEF=$(ECO_RESULTS)/6_final.def SLVT_DEF=$(ECO_RESULTS)/6_final.def \
   VIEW_LEF=$(ECO_VIEWS)/chz.lef VIEW_LIB_SLOW=$(ECO_VIEWS)/chz_ss.lib VIEW_LIB_FAST=$(ECO_VIEWS)/chz_ff.lib \
   VIEW_CLOCKS_SLOW=$(ECO_VIEWS)/chz_ss_clocks.txt VIEW_CLOCKS_FAST=$(ECO_VIEWS)/chz_ff_clocks.txt \
