@@ -130,7 +130,7 @@ before the clock tree use ideal clocks and estimated wires.
      - 8,247
      - r10_signoff
    * - R11
-     - 21413eb (v1.0)
+     - 21413eb (release 1.0)
      - 14
      - release run from a clean clone, SIGNOFF PASS with the release bars
      - +65.1
@@ -140,3 +140,16 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,247
      - r11_release
+   * - R12
+     - 3a90ed7
+     - 14
+     - metal-only change of release 1.1 on the layout of R10, whole sign-off
+       of its configuration, SIGNOFF PASS; 70 nets routed again, no cell added
+       or moved
+     - +65.1
+     - 0
+     - +17.9 / +5.7
+     - 0 router violations
+     - 0
+     - 8,247
+     - r12_metal_eco

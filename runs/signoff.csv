@@ -17,3 +17,21 @@ chz,setup_slack_ns,0.065061
 chz,synth_cells,43170
 chz,timed_endpoints,47448
 chz,wire_length_um,290449
+chz_eco,bench_ofdm_out_per_kcycle,204.8
+chz_eco,bench_samples_in_per_kcycle,409.6
+chz_eco,bench_scqam_out_per_kcycle,12.8
+chz_eco,bench_window_begin_ns,6928.5
+chz_eco,bench_window_end_ns,33178.5
+chz_eco,cell_area_um2,8246.78
+chz_eco,core_area_um2,21304.9
+chz_eco,die_area_um2,22611.5
+chz_eco,excepted_endpoints,3338
+chz_eco,exceptions,31
+chz_eco,hold_slack_ns,0.005721
+chz_eco,max_delays_ns,11
+chz_eco,period_ns,1
+chz_eco,power_mw,76.8873
+chz_eco,setup_slack_ns,0.065061
+chz_eco,synth_cells,43276
+chz_eco,timed_endpoints,47448
+chz_eco,wire_length_um,291276
