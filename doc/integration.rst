@@ -11,7 +11,9 @@ seen at the ports is specified in the document Interface and in the Downstream
 channelizer specification, and the floorplan is derived in the specification's
 Floorplan section.
 
-Every figure in these notes names the run that gave it. Release 1.0 is commit
+Every figure in these notes names the run that gave it. Release 1.1, the
+metal-only change on 1.0 that the section Release 1.1 describes, is commit
+8d80308 (runs R12 and R13). Release 1.0 is commit
 21413eb, and its release run R11 built the same routed layout as R10, byte for
 byte, so the figures of R10 are those of the release.
 
@@ -27,6 +29,13 @@ byte, so the figures of R10 are those of the release.
      - ``make pin-table``, ``make views-check`` and ``make clock-report`` on
        commit 581a8cb, with the routed layout and the views of R10 taken as
        the flow's results
+   * - R12
+     - the whole sign-off of release 1.1's change on commit 3a90ed7, with its
+       views and the project's own checks on the changed layout
+   * - R13
+     - the release run of 1.1: ``make signoff SIGNOFF_ARGS=--release`` in a
+       clean clone of commit 8d80308, which built and signed off 1.0 and then
+       the change, whose routed DEF equals that of R12 byte for byte
 
 The views check and the clock report of the views run printed the same figures
 as those of R10, and ``make views`` in R11 made the views of the release from
@@ -792,8 +801,11 @@ routed netlist of R10 without a wrong bit.
 while the chains shift. ``scan_mode`` takes each reset pin past its
 synchronizer, so the tester controls the resets directly. The reset and
 register-port synchronizers are in no chain. ``scan_en`` and ``scan_mode`` are
-held low in functional mode. ``scan_out`` has no defined value outside test
-mode, since the chains end on flip-flops without reset.
+held low in functional mode. In release 1.0, ``scan_out`` has no defined value
+outside test mode, since the chains end on flip-flops without reset. In release
+1.1 each ``scan_out`` port is low while ``scan_mode`` is low, and the chains
+shift as in 1.0 while it is high; the chain order view then has a column
+``scan_out_gate`` that names ``scan_mode`` for every chain.
 
 Spare cells
 -----------
@@ -848,7 +860,109 @@ leave them in place, and they appear in the final netlist like any other cell.
 ``make spare-cells`` (part of ``make checks``) and ``make place-check`` fail
 unless every group is complete and placed, with its inputs on its own tie net
 and its outputs free. Both passed on the layout of R10, with 500 spares in 50
-groups. A change that uses spares updates that check with it.
+groups. On a changed layout, ``make spare-cells CHECK_STAGE=eco`` also takes a
+spare whose inputs are all on logic and whose output drives a load, and fails
+on one that is half rewired. It passed on the layout of 1.1 in R13, with 38
+spares used and 462 left.
+
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change on the routed layout of 1.0. Every cell, fill
+cell and pin stays where it was, so the abstract, the pin and strap tables, the
+keep-outs, the supplies and the clock tree of 1.0 hold for it unchanged. Two
+things change in function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (revision 0)
+     - release 1.1 (revision 1)
+   * - ``ID`` register at 14 lanes
+     - 0x43485A0E
+     - 0x43485A1E
+   * - ``scan_out`` while ``scan_mode`` is low
+     - the last flop of each chain, unknown from power-up
+     - low
+   * - ``scan_out`` while ``scan_mode`` is high
+     - the last flop of each chain
+     - the same
+
+Software tells the two steppings apart by bits 7 to 4 of ``ID``. The change uses
+38 of the 500 spare cells in 13 of the 50 groups: 17 ``NAND2x1``, 17 ``INVx2``
+and 4 ``BUFx2``. These are left for a later change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - left after 1.1
+   * - ``INVx2_ASAP7_75t_L``
+     - 83
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 83
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 100
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 50
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 50
+   * - ``BUFx2_ASAP7_75t_L``
+     - 96
+
+Run record R12 names each spare used. The change alters 13 masks and leaves the
+rest of the layout's masks as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - release 1.1 against 1.0
+   * - every base layer (wells, diffusion, gate, contacts, V0)
+     - unchanged
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - changed
+   * - V7, M8, V8, M9
+     - unchanged
+
+The hand-off views of 1.1 are made by ``make eco-views`` into
+``build/eco/views``, with the same files as those of 1.0 and a manifest whose
+first line names release 1.1. Its functional constraints ``chz_func.sdc`` drop
+the setup exception to ``scan_out``, which no path reaches in functional mode
+any more, and its timing models carry no arc on ``scan_out``. The top should
+read ``scan_out`` as a constant in functional mode and time it only in shift
+mode, with the constraints of ``chz_shift.sdc``, which are those of 1.0.
+
+The figures of 1.1 are those of R12, which its release run R13 gave again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (R10)
+     - release 1.1 (R12)
+   * - setup slack at SS, functional / shift
+     - +65.1 / +5,496 ps
+     - +65.1 / +5,464 ps
+   * - hold slack at SS / TT / FF
+     - +18.0 / +9.5 / +5.8 ps
+     - +17.9 / +9.5 / +5.7 ps
+   * - clock insertion and skew of ``clk_dsp`` at SS, clock slew at TT
+     - 204.4 ps, 22.8 ps, 25.3 ps
+     - 204.4 ps, 22.8 ps, 25.3 ps
+   * - port skew
+     - 10.3 ps
+     - 10.3 ps
+   * - static IR drop, VDD / VSS
+     - 1.09% / 1.08%
+     - 1.09% / 1.08%
+   * - power on the workload
+     - 76.9 mW
+     - 76.9 mW
+   * - wire length
+     - 290,449 um
+     - 291,276 um
 
 Estimates
 ---------

@@ -247,12 +247,16 @@ These ran on the layout of R12 outside the sign-off run. The release run of
 Not checked
 -----------
 
-- The DRC deck draws 50 windows of 10 um a run. The draws of R12 and of seeds
-  2 and 3 reached 36 of the 70 windows that hold a changed shape
-  (``python3 scripts/drc_windows.py --changed``); the others were not checked
-  by the deck, though the router's own check and the sign-off routing check
-  passed over the whole layout. Most of those lie on the south edge, where the
-  draws rarely fall.
+- The DRC deck draws 50 windows of 10 um a run. The draw of R12 and those of
+  seeds 2 to 7 (``signoff run signoff/chz_eco.toml --only drc --seed N``, each
+  with its own ``--out``) all passed, and reached 51 of the 70 windows that
+  hold a changed shape (``python3 scripts/drc_windows.py --changed
+  build/flow/reports/asap7/chz/eco/masks.txt ...``). The other 19 were not
+  checked by the deck: 4,0 5,0 5,1 5,4 5,5 5,8 7,1 8,2 9,0 10,0 10,1 11,1
+  12,0 12,1 12,3 13,0 13,4 16,0 16,8 (column, row from the south-west corner).
+  Nine of them lie on the south edge, where the draws rarely fall. The
+  router's own check and the sign-off routing check passed over the whole
+  layout.
 - Two more stock-rule markers (23,132 against 23,130) are not judged.
 - ``scan_out``'s new gates are not compared by equivalence, which holds
   ``scan_mode`` at 0; the scan shift and ``scan_out`` checks cover them.

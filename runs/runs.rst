@@ -153,3 +153,15 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,247
      - r12_metal_eco
+   * - R13
+     - 8d80308 (release 1.1)
+     - 14
+     - release run of both releases from a clean clone, SIGNOFF PASS for each
+       with the release bars
+     - +65.1
+     - 0
+     - +17.9 / +5.7
+     - 0 router violations
+     - 0
+     - 8,247
+     - r13_release
