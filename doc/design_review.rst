@@ -221,7 +221,7 @@ alone. Each change was checked against the findings above that it touches.
        synchronizers out of them; DR-7: the read-return register keeps its
        clock gate and stays without reset, and only its next value at address
        0x000 changes. Covered by the ``scan-out-low`` check on the routed
-       netlist of the change, the patched bench, whose ``ID`` reads expect revision 1,
-       and the sign-off run R12 with scan shift, the crossing check in both
-       modes and equivalence against the patched RTL
-     - not yet run (R12)
+       netlist of the change, the patched bench, whose ``ID`` reads expect
+       revision 1, and the sign-off of the change with scan shift, the
+       crossing check in both modes and equivalence against the patched RTL
+     - passes (R12, R13)
