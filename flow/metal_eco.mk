@@ -6,7 +6,6 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/chz/$(ECO_VARIANT)
 
 # the released layout that the change starts from
 ECO_START_ODB := $(FLOW_RESULTS)/6_1_fill.odb
-ECO_START_DEF := $(FLOW_RESULTS)/6_final.def
 ECO_START_NETLIST := $(FLOW_RESULTS)/6_final.v
 
 .PHONY: eco-layout
@@ -26,7 +25,7 @@ $(ECO_PLAN): $(ECO_START_NETLIST) $(FLOW_ROOT)/flow/eco_logic.py | $(KIT_LIBS)
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)
 ECO_LAYERS := M1-M3
-ECO_INPUTS = $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_PLAN) \
+ECO_INPUTS = $(ECO_START_ODB) $(ECO_START_ODB:.odb=.sdc) $(ECO_PLAN) \
   $(addprefix $(FLOW_ROOT)/flow/,config.mk metal_eco.tcl metal_eco_route.tcl eco_splice.py metal_eco_db.tcl)
 
 $(ECO_RESULTS)/6_1_fill.sha: $(ECO_INPUTS) FORCE
@@ -34,8 +33,8 @@ $(ECO_RESULTS)/6_1_fill.sha: $(ECO_INPUTS) FORCE
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_RESULTS)/6_1_fill.sha
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_*
-	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START_ODB) $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_START_ODB:.odb=.sdc) $(ECO_RESULTS)/5_route.sdc
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco ECO_PLAN=$(ECO_PLAN)
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/metal_eco_route.tcl RUN_LOG_NAME_STEM=6_0_metal_eco_route \
 	  ECO_LEFS='$(ECO_LEFS)' ECO_LAYERS=$(ECO_LAYERS)
