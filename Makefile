@@ -39,6 +39,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/metal_eco.mk
 include eco/eco.mk
+include derivative/derivative.mk
 
 .PHONY: all synth counts bench equiv signoff-early check clean FORCE
 FORCE:

@@ -205,11 +205,18 @@ views: $(VIEWS)/manifest.txt
 	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES)) manifest.txt
 
 # the commit is that of the work tree when the manifest is written, since make has just
-# brought every view up to date with it
+# brought every view up to date with it. a derivative's tree gives its title and the commit
+# that it was laid out from.
+VIEWS_TITLE ?=
+VIEWS_COMMIT ?=
+
 $(VIEWS)/manifest.txt: $(VIEW_FILES) FORCE
-	@{ echo "# file corner_or_mode step commit"; \
-	  commit=$$(git -C $(FLOW_ROOT) rev-parse --short HEAD); \
-	  git -C $(FLOW_ROOT) diff --quiet HEAD -- flow constraints scripts rtl || commit=$$commit+changes; \
+	@{ $(if $(VIEWS_TITLE),echo "# $(VIEWS_TITLE)";) echo "# file corner_or_mode step commit"; \
+	  commit=$(VIEWS_COMMIT); \
+	  if [ -z "$$commit" ]; then \
+	    commit=$$(git -C $(FLOW_ROOT) rev-parse --short HEAD); \
+	    git -C $(FLOW_ROOT) diff --quiet HEAD -- flow constraints scripts rtl || commit=$$commit+changes; \
+	  fi; \
 	  for row in $(VIEW_STEPS); do \
 	    IFS=: read -r file scope step <<< "$$row"; echo "$$file $$scope $$step $$commit"; \
 	  done; } > $@

@@ -1,0 +1,63 @@
+# the 12-lane derivative of release 1.2 is built and signed off in a tree of its own: the
+# committed files with the derivative's patch, and cases written by the model for its lane
+# count, since the bench reads its cases from tests/cases at the root it runs from
+DERIVATIVE_NAME := chz_l12
+DERIVATIVE_LANES := 12
+DERIVATIVE_RELEASE := 1.2
+DERIVATIVE_PATCH := derivative/lanes12.patch
+DERIVATIVE_DIR := build/l12
+DERIVATIVE_TREE := $(DERIVATIVE_DIR)/tree
+
+ifeq ($(wildcard derivative.txt),)
+
+# the project's root
+.PHONY: l12-tree l12-signoff l12-function
+l12-tree:
+	@python3 scripts/derivative_tree.py --root . --patch $(DERIVATIVE_PATCH) --lanes $(DERIVATIVE_LANES) \
+	  --name $(DERIVATIVE_NAME) --tree $(DERIVATIVE_TREE)
+
+# make l12-TARGET makes TARGET in the derivative's tree, for example l12-place or l12-views
+l12-%: l12-tree
+	@$(MAKE) --no-print-directory -C $(DERIVATIVE_TREE) $*
+
+l12-signoff: l12-tree
+	@$(MAKE) --no-print-directory -C $(DERIVATIVE_TREE) derivative-signoff
+
+l12-function: l12-tree
+	@$(MAKE) --no-print-directory -C $(DERIVATIVE_TREE) derivative-function
+
+else
+
+# the derivative's tree
+DERIVATIVE_MARK := $(shell cat derivative.txt)
+VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
+VIEWS_COMMIT = $(word 3,$(DERIVATIVE_MARK))
+
+.PHONY: derivative-function derivative-signoff
+
+# function checks in CI
+derivative-function:
+	@mkdir -p build/logs
+	@signoff run signoff/$(DERIVATIVE_NAME).toml --only design,bench -j $(CI_CORES) \
+	  --out build/signoff/$(DERIVATIVE_NAME)-ci > build/logs/function.log 2>&1; \
+	status=$$?; cat build/logs/function.log; \
+	[ $$status -eq 0 ] && grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)' build/logs/function.log
+
+# whole sign-off: layout and views, the sign-off command, then the project's own checks on the
+# routed layout. every step runs, and the target fails if any failed.
+DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low
+
+derivative-signoff: gds views
+	@mkdir -p build/logs; failed=0; \
+	signoff run signoff/$(DERIVATIVE_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/logs/signoff.log; \
+	grep -q -E '^SIGNOFF (PASS|OPEN)' build/logs/signoff.log || failed=$$((failed + 1)); \
+	for step in $(DERIVATIVE_CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=route > build/logs/$$step.log 2>&1; then \
+	    echo "PASS $$step"; \
+	  else \
+	    echo "FAIL $$step, log build/logs/$$step.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+endif
