@@ -19,6 +19,8 @@ Sizing
 
 The block is built for one value of the parameter ``LANES``. The RTL, the
 reference model, the schedule and the floorplan support 10, 12 and 14.
+Releases 1.0 and 1.1 are built at 14 lanes and release 1.2 at 12 (see 12-lane
+derivative).
 
 .. list-table::
    :header-rows: 1
@@ -228,18 +230,19 @@ An OFDM batch does not start while the OFDM write queue holds more than 3 words
 or any channel's queue more than 1 word. The array then idles and the queues
 write. An OFDM batch reads every bank in every cycle, so back-to-back OFDM
 batches would otherwise leave the queues no write cycle, and under the burst
-pattern the OFDM queue would need 27 words at B = 6. With the rule, from the
-check to the next free bank cycle is at most 17 cycles, in which the input
-limits allow at most 5 new OFDM words and 3 new words a channel, so the queues
-stay within 8 and 4 words.
+pattern the OFDM queue would need 31 words at B = 7 and 27 at B = 6. With the
+rule, from the check to the next free bank cycle is at most 17 cycles, in which
+the input limits allow at most 5 new OFDM words and 3 new words a channel, so
+the queues stay within 8 and 4 words.
 
 Bank reads come first. In each cycle, each stream's write queue writes its
 oldest word if that word's bank is not read in that cycle. The OFDM queue wins
 over the SC-QAM queues, and channel c over channel c + 1, where two want one
 bank.
 
-The lane load at B = 6 is 1,024 busy cycles in every 1,250 (82%), and 9,830 of
-12,000 lane-cycles in every 1,000.
+The array is busy for 1,097 cycles in every 1,250 at B = 7 (88%) and for 1,024
+at B = 6 (82%). The lanes carry 11,469 of 14,000 lane-cycles in every 1,000 at
+B = 7 and 9,830 of 12,000 at B = 6.
 
 Coefficient swap
 ----------------
@@ -314,7 +317,8 @@ nets M4 to M7, whose resistance of 12 to 20 ohm/um is about half that of M2
 and M3. In the routed layout the nets above the leaves run 84% of their length
 on M4 to M7 and the leaf nets about half, since they reach their pins on M2 and
 M3. The tree keeps the clock gates that the RTL places, and every register
-stays below its own gate. The groups are counted from the placed netlist:
+stays below its own gate. The groups are counted from the placed netlist of
+release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +550,8 @@ input at 60% density, rounded up to four sites.
 The first column holds ceil(B/2) banks, from bank 0 at the north. The banks of
 a column are spread evenly between the south and north edges of the core. The
 coefficient store sits in the south-west corner, with its pins facing the rest
-of the west band.
+of the west band. The 12-lane derivative moves it beside the lane array (see
+12-lane derivative, Outline and floorplan).
 
 **Lane strips and slice columns.** The lane array is divided into 14
 horizontal strips of 31 rows (8.37 um), lane 0 at the north, so that the two
@@ -769,7 +774,9 @@ the synchronizers is replaced by a scan flop of the same drive (``SDFHx1`` to
 clock gate and location after the first global placement. The RTL ties
 ``scan_out`` low, and the stitching connects the output buffer of each port to
 the last flop of its chain instead. From metal revision 1 on, that buffer takes
-the AND of the last flop and ``scan_mode`` (see Metal revisions).
+the AND of the last flop and ``scan_mode`` (see Metal revisions). The 12-lane
+derivative gates ``scan_out`` in the same way from its first layout (see 12-lane
+derivative). The figures below are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +860,9 @@ open while the chains shift. In functional mode both test inputs are low.
      - low
 
 At revision 1 the gate in front of each port is combinational, so ``scan_out``
-is low as soon as ``scan_mode`` is low and needs no reset.
+is low as soon as ``scan_mode`` is low and needs no reset. The revisions of the
+table are those of the layout of release 1.0. The 12-lane derivative behaves as
+revision 1 although its ``ID`` reads revision 0.
 
 ``scan_mode`` takes each reset input past its synchronizer. With ``scan_mode``
 high, the reset pin of each domain drives the synchronous resets and the
@@ -955,6 +964,223 @@ own on the routed layout of release 1.0:
 
 ``make signoff`` builds and signs off release 1.0 and then revision 1, so both
 releases stay buildable.
+
+12-lane derivative
+------------------
+
+Release 1.2, named ``chz_l12``, is the block at ``LANES`` = 12. It has six lane
+pairs, six ``fakeram7_128x64`` history banks, one ``fakeram7_64x256``
+coefficient store and two SC-QAM channels. The RTL and the reference model are
+those of release 1.0, the flow scripts are shared with it and take settings of
+the derivative's own, and the ports, their names and the register addresses are
+unchanged. The derivative is laid out on an outline of
+its own, not changed from the layout of release 1.0. The figures of the clock
+tree, the floorplan, the power grid and the scan chains in the sections above
+were measured on the layout of release 1.0 and do not hold for it.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.0
+     - release 1.2
+   * - lanes, ``LANES``
+     - 14
+     - 12
+   * - lane pairs and history banks, B
+     - 7
+     - 6
+   * - SC-QAM channels, C
+     - 3
+     - 2
+   * - outputs of each channel in an SC-QAM batch, K
+     - 2
+     - 3
+   * - bank offsets of the channels, off(c)
+     - 0, 2, 4
+     - 0, 1
+   * - bank offset of OFDM layout L1, ceil(B/2)
+     - 4
+     - 3
+   * - busy pairs in an SC-QAM batch, CK
+     - 6 of 7
+     - 6 of 6
+   * - ring of the OFDM stream, of each channel (words)
+     - 112, 224
+     - 96, 192
+   * - bank rows in use
+     - 0 to 127
+     - 0 to 95
+   * - first OFDM slots, n0
+     - 31, 38, 45
+     - 31, 37, 43
+   * - lane-pair clock gates
+     - 7
+     - 6
+   * - memory clock pins
+     - 8
+     - 7
+
+Every OFDM slot starts on an odd output, 31 + 6j, which is the parity that six
+banks need (see Batches). An SC-QAM batch keeps all six pairs busy, three for
+each channel. Rows 96 to 127 of every bank, which hold the ring of the third
+channel at 14 lanes, are never written or read. The rotator turns two channels
+for each halfband output.
+
+Schedule
+~~~~~~~~
+
+A frame of 1,250 cycles carries at most 512 input samples (see Input limits),
+and so 256 halfband outputs, 256 OFDM outputs and 16 outputs of each channel.
+At B = 6 these take 42 2/3 OFDM batches of 16 issue cycles and 5 1/3 SC-QAM
+batches of 64. The array is therefore busy for 1,024 of the 1,250 cycles
+(81.9%) and has 226 to spare, against 1,097 and 153 at B = 7. The lanes carry
+2 (204.8 x 16 + 2 x 12.8 x 64) = 9,830 of 12,000 lane-cycles in every 1,000
+cycles. The write queues receive 512 words a frame, 256 for the OFDM stream and
+128 for each channel, and write them in the bank cycles that the batches leave.
+
+``python3 model/check_schedule.py --lanes 12`` runs the schedule for 30 frames
+of each input pattern with every assertion of the model (see the document
+Reference model, What the check asserts), and passes. Its coefficient swaps
+split slots 271 and 277 after one pair when the first new-set output is even and
+after two when it is odd. The figures of frames 1 to 28 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, per frame of 1,250 cycles
+     - regular pattern
+     - burst pattern
+   * - array busy cycles, mean (most)
+     - 1,024.1 (1,028)
+     - 1,023.4 (1,056)
+   * - bank reads of 7,500 bank-cycles, mean
+     - 5,121.2
+     - 5,118.9
+   * - bank writes, mean
+     - 511.9
+     - 512.0
+   * - store reads, mean
+     - 64.0
+     - 64.0
+   * - largest OFDM queue fill, of 8 words
+     - 7
+     - 7
+   * - largest channel queue fill, of 4 words
+     - 3
+     - 3
+   * - largest delay from a window's last input sample to the first read of
+       its OFDM batch (cycles)
+     - 90
+     - 298
+   * - the same for an SC-QAM batch (cycles)
+     - 192
+     - 388
+   * - lane-cycles in every 1,000 cycles
+     - 9,832
+     - 9,825
+
+Registers and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers are those of release 1.0 at the same addresses, with two
+frequency words. ``FCW``\ 0 and ``FCW``\ 1 lie at 0x008 and 0x009. Address
+0x00A, the frequency word of the third channel at 14 lanes, is not a register
+at 12 lanes (see the document Interface, Registers). ``scq_out_tag`` carries 0
+or 1.
+
+The ``ID`` register reads 0x43485A0C, with ``LANES`` in bits 3:0 and revision
+0 in bits 7:4. Release 1.0 reads 0x43485A0E and release 1.1 0x43485A1E. Bits
+7:4 count the metal revisions of each layout, so software tells the releases
+apart by bits 3:0 and 7:4 together.
+
+Scan output
+~~~~~~~~~~~
+
+The derivative holds each ``scan_out`` bit low while ``scan_mode`` is low, the
+change of release 1.1, from its first layout. The scan stitching builds it with
+one gate for each chain in front of its ``scan_out`` port, and no spare cell is
+used. The gate passes the last flop of the chain while ``scan_mode`` is high and
+drives the port low while it is low. It is combinational, so ``scan_out`` is
+low as soon as ``scan_mode`` is low and needs no reset. The functional
+constraints drop the setup exception to ``scan_out``, as for revision 1 of
+release 1.0.
+
+The RTL ties ``scan_out`` low, so the equivalence check leaves the scan outputs
+out, and the gates are verified by simulation of the routed netlist instead.
+The chains must shift in test mode, and every ``scan_out`` bit must be known and
+low after reset in functional mode.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The derivative is built in a tree of its own, ``build/l12/tree``, which ``make
+l12-tree`` lays out from every file that git tracks. The tree's files are
+patched by ``derivative/lanes12.patch``, which sets ``LANES`` to 12 in
+``rtl/chz.sv``, drops the setup exception to ``scan_out`` from the functional
+constraints, and appends the derivative's settings to the flow configuration.
+The reference model writes the tree's test vectors at 12 lanes, and the locked
+testbench runs its tests on them. The tree's results lie in ``build/l12/work``.
+``make l12-TARGET`` makes a target of the project in the tree, for example
+``make l12-place``.
+
+``make l12-signoff`` builds the layout to GDS and the hand-off views, signs it
+off with ``signoff/chz_l12.toml``, and then runs the project's own checks on the
+routed layout (``place-check``, ``slice-report``, ``clock-report``, ``checks``
+and ``scan-out-low``). It fails if any step fails. The configuration takes the
+locked limits of release 1.0 and adds a goal of at most 20,079.8 um2 on the
+die area, which is the derivative's outline. ``make signoff`` runs it after the
+sign-off of releases 1.0 and 1.1, and continuous integration runs the design
+and bench checks of the derivative (``make l12-function``).
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived as in the Floorplan section, at the same starting
+utilization of 56%, from the derivative's synthesized netlist of 37,014 cells
+and 10,094 flip-flops. The floorplan script gave these figures at commit
+cf71ef2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after the scan swap
+     - 6,768.9 um2
+   * - tap cells (estimate)
+     - 63.7 um2
+   * - macros, six ``fakeram7_128x64`` and one ``fakeram7_64x256``
+     - 3,723.0 um2
+   * - core
+     - 167.832 x 112.320 um (416 rows), 18,850.9 um2
+   * - die
+     - 172.152 x 116.640 um, 20,079.8 um2
+   * - aspect ratio of the core
+     - 1.494
+
+Data crosses the block from west to east in the order of release 1.0. The
+samples enter on the west edge and reach the halfband and the rotator, then the
+two bank columns, the spine with the crossbar and the scheduler, and the lane
+array, and the outputs leave on the east edge. The pins lie on the same edges
+as in release 1.0 and in the same order along each edge.
+
+The six banks stand in two columns of three, banks 0 to 2 in the first. Both
+columns hold the same number of banks. Three banks are 64.8 um of a core height
+of 112.32 um, where the first column of release 1.0 held four, 86.4 um of
+118.8 um.
+
+The coefficient store moves from the south-west corner to the west side of the
+lane array, at the middle of the array's height, with its pins facing the
+array. Its 16-bit coefficient register feeds the coefficient register of every
+lane in the next cycle, and its read address and tap index come from the
+scheduler in the spine. From the south-west corner that broadcast crosses both
+bank columns and the spine and climbs the whole height of the core to lane 0.
+Beside the middle of the array it reaches the farthest strip, lane 0 at the
+north or lane 11 at the south, over half the array's height.
 
 Filter responses
 ----------------
