@@ -53,7 +53,7 @@ Ports
      - 2
      - out
      - ``clk_dsp``
-     - SC-QAM channel number
+     - SC-QAM channel number, 0 to 2 at 14 lanes and 0 or 1 at 12 lanes
    * - east
      - ``scq_out_valid``
      - 1
@@ -143,13 +143,14 @@ Ports
      - 16
      - out
      - chain's clock
-     - scan chain outputs, low while ``scan_mode`` is low (revision 1)
+     - scan chain outputs, low while ``scan_mode`` is low (release 1.1 and
+       release 1.2)
 
 Every functional output comes from a register. In functional mode
 ``scan_en`` and ``scan_mode`` are low, and ``scan_mode`` is static in either
 mode. In test mode each ``scan_out`` bit shows the last flip-flop of its chain
 at every revision of the layout. What the top sees on ``scan_out`` in
-functional mode depends on the revision:
+functional mode depends on the release:
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +164,9 @@ functional mode depends on the revision:
        unknown after power-up and toggles while the block runs
    * - 1
      - 1.1
+     - low, as soon as ``scan_mode`` is low and without a reset
+   * - 0
+     - 1.2
      - low, as soon as ``scan_mode`` is low and without a reset
 
 Register port
@@ -183,7 +187,9 @@ Addresses are word addresses. Reads of an address that is not listed return
 zero, and writes to it are ignored. Every register below lives in ``clk_dsp``
 and is cleared by ``rst_dsp_n`` unless the table says otherwise. ``REVISION``
 is the metal revision of the layout, 0 for release 1.0 and 1 for release 1.1
-(see the Downstream channelizer specification, Metal revisions).
+(see the Downstream channelizer specification, Metal revisions). Release 1.2,
+the 12-lane derivative, has a layout of its own at revision 0 (see the
+Downstream channelizer specification, 12-lane derivative).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +202,8 @@ is the metal revision of the layout, 0 for release 1.0 and 1 for release 1.1
      - ``ID``
      - read
      - 0x43485A00 + (``REVISION`` << 4) + ``LANES``, so 0x43485A0E at revision
-       0 and 0x43485A1E at revision 1 with 14 lanes
+       0 and 0x43485A1E at revision 1 with 14 lanes, and 0x43485A0C at
+       revision 0 with 12 lanes
    * - 0x001
      - ``CTRL``
      - read, write
@@ -221,7 +228,8 @@ is the metal revision of the layout, 0 for release 1.0 and 1 for release 1.1
    * - 0x008 + c
      - ``FCW``\ c
      - read, write
-     - frequency word of SC-QAM channel c, for c below C
+     - frequency word of SC-QAM channel c, for c below C (0x008 to 0x00A at
+       14 lanes, 0x008 and 0x009 at 12 lanes)
    * - 0x010 + i
      - ``COEF_DATA``\ i
      - read, write
@@ -232,6 +240,11 @@ is the metal revision of the layout, 0 for release 1.0 and 1 for release 1.1
      - write
      - bits 5:0 store address; bit 8 set writes the staging word into the
        store, clear reads the store word into the staging word; reads zero
+
+At 12 lanes there is no third channel, and address 0x00A is not a register. A
+read of it is acknowledged as any other and returns zero. A write to it is
+acknowledged, changes no register and does not set ``refused``, whether or not
+a swap is armed.
 
 Coefficient store access
 ------------------------
