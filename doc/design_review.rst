@@ -179,7 +179,8 @@ Later changes
 
 After the reviews the layout of release 1.0 changed in four ways, and the RTL
 did not. Release 1.1 then changed the logic of that layout in its metal layers
-alone. Each change was checked against the findings above that it touches.
+alone, and release 1.2 builds the same RTL at 12 lanes on a layout of its own.
+Each change is checked against the findings above that it touches.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,27 @@ alone. Each change was checked against the findings above that it touches.
        revision 1, and the sign-off of the change with scan shift, the
        crossing check in both modes and equivalence against the patched RTL
      - passes (R12, R13)
+   * - Release 1.2, the 12-lane derivative: the same RTL at ``LANES`` = 12
+       with six banks and two SC-QAM channels, on an outline of its own with
+       the coefficient store beside the middle of the lane array, and each
+       ``scan_out`` bit held low by a gate that the scan stitching adds to its
+       chain
+     - a smaller block for two SC-QAM channels. Six banks bring back the slot
+       parity of DR-1: a slot that starts on an even output, such as outputs
+       100 to 105, reads bank 1 for outputs 100 and 105 in every cycle, and a
+       swap split must not move the slots onto even starts (serious). The store in the spine stands between
+       the crossbar and the middle lane strips, whose buses must pass it, and
+       takes room from the crossbar and the scheduler (minor).
+     - DR-1: slots of six from output 31 start on odd outputs, and a split
+       keeps its slot's pairs. The model's bank assertion passes at 12 lanes
+       over every slot and over swaps split at odd and even outputs, and fails
+       in every OFDM batch with ``--even-slots``. The bench runs ``swap_odd``
+       and ``swap_even`` on the 12-lane vectors, and its ``ID`` reads expect
+       0x43485A0C. DR-2 and DR-4: channel offsets 0 and 1 and an L1 offset of
+       3, in the same model checks.
+       DR-9, DR-10 and DR-11: strips, bands and the store's place follow from
+       the derivative's outline, covered by the floorplan check, the slice
+       report and the global route overflow of its layout. DR-8: the
+       synchronizers stay out of the chains, covered by the ``scan-out-low``
+       check and the crossing check in both modes in ``make l12-signoff``
+     - passes (model); bench and layout open
