@@ -973,10 +973,10 @@ pairs, six ``fakeram7_128x64`` history banks, one ``fakeram7_64x256``
 coefficient store and two SC-QAM channels. The RTL and the reference model are
 those of release 1.0, the flow scripts are shared with it and take settings of
 the derivative's own, and the ports, their names and the register addresses are
-unchanged. The derivative is laid out on an outline of
-its own, not changed from the layout of release 1.0. The figures of the clock
-tree, the floorplan, the power grid and the scan chains in the sections above
-were measured on the layout of release 1.0 and do not hold for it.
+unchanged. The derivative is laid out on an outline of its own, not changed
+from the layout of release 1.0. The figures of the clock tree, the floorplan,
+the power grid and the scan chains in the sections above were measured on the
+layout of release 1.0 and do not hold for it.
 
 Sizes
 ~~~~~
@@ -1178,7 +1178,7 @@ lane array, at the middle of the array's height, with its pins facing the
 array. Its 16-bit coefficient register feeds the coefficient register of every
 lane in the next cycle, and its read address and tap index come from the
 scheduler in the spine. From the south-west corner that broadcast crosses both
-bank columns and the spine and climbs the whole height of the core to lane 0.
+bank columns and the spine and climbs to lane 0 at the north edge.
 Beside the middle of the array it reaches the farthest strip, lane 0 at the
 north or lane 11 at the south, over half the array's height.
 
