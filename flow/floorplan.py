@@ -21,6 +21,10 @@ BANK_CHANNEL_MIN = 4.32
 SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 BANK_MASTER = "fakeram7_128x64"
 STORE_MASTER = "fakeram7_64x256"
+PIN_LAYERS = {"left": ["M4", "M6"], "right": ["M4", "M6"], "top": ["M5", "M7"], "bottom": ["M5", "M7"]}
+TRACK_PITCH = {"M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+# pin placement keeps pins two tracks apart by default
+PIN_TRACKS_APART = 2
 
 
 def read_lef(paths):
@@ -53,11 +57,13 @@ def read_lef(paths):
     return sizes, inputs, site
 
 
-def read_setting(config, name):
+def read_setting(config, name, default=None):
     for line in Path(config).read_text().splitlines():
         match = re.match(rf"^\s*(export\s+)?{name}\s*[:?]?=\s*(.*)$", line)
         if match:
             return match.group(2).split()
+    if default is not None:
+        return default
     sys.exit(f"floorplan: {config} does not set {name}")
 
 
@@ -78,6 +84,83 @@ def read_instances(netlist):
     if not instances:
         sys.exit(f"floorplan: no instances read from {netlist}")
     return instances
+
+
+def read_ports(netlist):
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;")
+    ports = []
+    for line in Path(netlist).read_text().splitlines():
+        match = declaration.match(line)
+        if not match:
+            continue
+        if match.group(2) is None:
+            ports.append(match.group(4))
+        else:
+            high, low = int(match.group(2)), int(match.group(3))
+            ports.extend(f"{match.group(4)}[{bit}]" for bit in range(min(low, high), max(low, high) + 1))
+    return ports
+
+
+def setting_path(config, value):
+    path = value.replace("$(FLOW_DIR)", str(Path(config).resolve().parent))
+    if "$" in path:
+        sys.exit(f"floorplan: cannot resolve {value} from {config}")
+    return Path(path)
+
+
+def read_pin_order(path):
+    order = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 2 or words[0] not in PIN_LAYERS or not re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", words[1]):
+            sys.exit(f"floorplan: {path} line {number} is not an edge and a port name: {line}")
+        order.append((words[0], words[1]))
+    return order
+
+
+# one slot a pin inside its group's range, in the order along the edge. a gap of one
+# track keeps neighbouring slots apart, so that two pins on different layers never share
+# a place along the edge.
+def plan_pin_slots(pins, order, ports, path):
+    names = [name for _, name in order]
+    doubled = sorted({name for name in names if names.count(name) > 1})
+    missing = sorted(set(ports) - set(names))
+    unknown = sorted(set(names) - set(ports))
+    if doubled or missing or unknown:
+        sys.exit(f"floorplan: {path} lists {' '.join(doubled[:4])} twice, misses {' '.join(missing[:4])} "
+                 f"and names {' '.join(unknown[:4])}, which the netlist lacks")
+
+    group_of = {base: group for group, entry in pins.items() for base in entry["ports"]}
+    members = {group: [] for group in pins}
+    last = {}
+    for edge, name in order:
+        group = group_of.get(name.split("[")[0])
+        if group is None:
+            sys.exit(f"floorplan: port {name} belongs to no pin group")
+        if pins[group]["edge"] != edge:
+            sys.exit(f"floorplan: {path} puts {name} on the {edge} edge, its group {group} is on the {pins[group]['edge']}")
+        previous = last.get(edge)
+        if previous and previous != group and (members[group] or pins[group]["range"][0] < pins[previous]["range"][0]):
+            sys.exit(f"floorplan: {path} interleaves or reverses the groups {previous} and {group} on the {edge} edge")
+        last[edge] = group
+        members[group].append(name)
+
+    slots = {}
+    for group, entry in pins.items():
+        layers = PIN_LAYERS[entry["edge"]]
+        gap = max(TRACK_PITCH[layer] for layer in layers)
+        least = 2 * PIN_TRACKS_APART * gap
+        low, high = entry["range"]
+        step = (high - low) / len(members[group])
+        if step - gap < least:
+            sys.exit(f"floorplan: {len(members[group])} pins of {group} leave slots of {step - gap:.3f} um, "
+                     f"less than the {least:.3f} um of two pin places")
+        for index, name in enumerate(members[group]):
+            slots[name] = {"edge": entry["edge"],
+                           "range": [round(low + index * step, 3), round(low + (index + 1) * step - gap, 3)]}
+    return {name: slots[name] for name in names}
 
 
 def unit_of(name):
@@ -138,6 +221,9 @@ def main():
     banks = args.lanes // 2
 
     sync_patterns = read_setting(args.config, "SYNCHRONIZER_PATTERNS")
+    store_band = read_setting(args.config, "FLOORPLAN_STORE", ["west"])[0]
+    if store_band not in ("west", "spine"):
+        sys.exit(f"floorplan: FLOORPLAN_STORE = {store_band}, not west or spine")
     sizes, inputs, (site_w, row_h) = read_lef(args.lef)
     instances = read_instances(args.netlist)
 
@@ -203,14 +289,15 @@ def main():
     density = (cell_area + tap_area) / free_area
     per_height = lambda area: area / density / core_h
     lanes_area = unit_area.get("lanes", 0.0)
-    west_area = sum(unit_area.get(u, 0.0) for u in ("u_hbd", "u_rot", "u_cst"))
-    spine_area = sum(unit_area.get(u, 0.0) for u in ("u_xbar", "u_sched"))
+    west_units = ("u_hbd", "u_rot", "u_cst") if store_band == "west" else ("u_hbd", "u_rot")
+    spine_units = ("u_xbar", "u_sched", "u_cst") if store_band == "spine" else ("u_xbar", "u_sched")
+    west_area = sum(unit_area.get(u, 0.0) for u in west_units)
+    spine_area = sum(unit_area.get(u, 0.0) for u in spine_units)
     east_area = unit_area.get("u_fmt", 0.0)
     column_area = unit_area.get("u_sbuf", 0.0) / 2
     first_column_banks = math.ceil(banks / 2)
     widths = {
-        "west": max(store_w + MACRO_HALO + hold_room[STORE_MASTER] + STORE_CHANNEL_MIN,
-                    per_height(west_area) + store_w * store_h / core_h),
+        "west": per_height(west_area),
         "column0": max(bank_w + 2 * MACRO_HALO + hold_room[BANK_MASTER] + BANK_CHANNEL_MIN,
                        per_height(column_area) + first_column_banks * bank_w * bank_h / core_h),
         "column1": max(bank_w + 2 * MACRO_HALO + hold_room[BANK_MASTER] + BANK_CHANNEL_MIN,
@@ -220,10 +307,16 @@ def main():
         "east": per_height(east_area),
     }
 
+    # the store's band is a macro band. in the west band the store stands on the core's
+    # edge, so it needs a halo on its east side alone.
+    store_halos = 1 if store_band == "west" else 2
+    widths[store_band] = max(store_w + store_halos * MACRO_HALO + hold_room[STORE_MASTER] + STORE_CHANNEL_MIN,
+                             widths[store_band] + store_w * store_h / core_h)
+
     # the logic bands share what the macro bands leave. the register port, resets and glue
     # spread over every band, and a macro column wider than its own logic needs takes some
     # of its neighbours'.
-    fixed = ("west", "column0", "column1")
+    fixed = tuple(band for band in widths if band in ("column0", "column1", store_band))
     stretch = (core_w - sum(widths[b] for b in fixed)) / sum(widths[b] for b in widths if b not in fixed)
     if stretch < 0.8:
         sys.exit(f"floorplan: the macro bands leave the logic bands {100 * stretch:.0f}% of their area")
@@ -250,12 +343,25 @@ def main():
     for lane in range(args.lanes):
         strips.append([round(top - (lane + 1) * strip_rows * row_h, 4), round(top - lane * strip_rows * row_h, 4)])
 
+    # coefficient store, mirrored so that its pins face east. in the spine it stands at the
+    # middle of the core height and as far east as its hold strip and channel allow.
+    if store_band == "west":
+        store_origin = [core_lx, core_ly]
+    else:
+        macro_step = ROW_STEP * row_h
+        store_lx = bands["spine"][1] - STORE_CHANNEL_MIN - hold_room[STORE_MASTER] - MACRO_HALO - store_w
+        store_lx = max(core_lx + math.floor((store_lx - core_lx) / site_w + 1e-6) * site_w,
+                       bands["spine"][0] + MACRO_HALO)
+        store_ly = core_ly + round((core_h - store_h) / 2 / macro_step) * macro_step
+        store_origin = [round(store_lx, 4), round(store_ly, 4)]
+
     # pin plan: edge, range along it in um, ports
-    store_top = core_ly + store_h + MACRO_HALO
+    # the sample input takes the west edge above the store, or all of it
+    sample_low = core_ly + store_h + MACRO_HALO if store_band == "west" else core_ly
     lane_lx = bands["lanes"][0]
     north_low = bands["column0"][0]
     pins = {
-        "sample_input": {"edge": "left", "range": [round(store_top + 2.0, 3), round(core_uy - 2.0, 3)],
+        "sample_input": {"edge": "left", "range": [round(sample_low + 2.0, 3), round(core_uy - 2.0, 3)],
                          "ports": ["smp_in_valid", "smp_in_data"]},
         "ofdm_output": {"edge": "right", "range": [round((core_ly + core_uy) / 2 + 2.0, 3), round(core_uy - 2.0, 3)],
                         "ports": ["ofdm_out_valid", "ofdm_out_data"]},
@@ -269,6 +375,13 @@ def main():
         "scan": {"edge": "bottom", "range": [round(bands["west"][1] + 2.0, 3), round(core_ux - 2.0, 3)],
                  "ports": ["scan_en", "scan_mode", "scan_in", "scan_out"]},
     }
+
+    # pin slots in the order of a given layout
+    pin_order = read_setting(args.config, "PIN_ORDER", [])
+    slots = {}
+    if pin_order:
+        order_path = setting_path(args.config, pin_order[0])
+        slots = plan_pin_slots(pins, read_pin_order(order_path), read_ports(args.netlist), order_path)
 
     plan = {
         "lanes": args.lanes,
@@ -291,8 +404,12 @@ def main():
         "strips": strips,
         "strip_rows": strip_rows,
         "pins": pins,
-        "pin_layers": {"left": ["M4", "M6"], "right": ["M4", "M6"], "top": ["M5", "M7"], "bottom": ["M5", "M7"]},
+        "pin_layers": PIN_LAYERS,
+        "store": {"band": store_band, "origin": store_origin, "orientation": "MY"},
     }
+    if slots:
+        plan["pin_order"] = str(order_path)
+        plan["pin_slots"] = slots
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -314,10 +431,14 @@ def main():
         for band, (left, right) in bands.items():
             values[f"{band}_lx"] = left
             values[f"{band}_ux"] = right
+        values["store_lx"], values["store_ly"] = store_origin
         for group, pin in pins.items():
             values[f"pins_{group}"] = f"{pin['edge']}:{pin['range'][0]:g}-{pin['range'][1]:g}"
         for key, value in values.items():
             tcl.write(f"set ::floorplan({key}) {value}\n")
+        # braces keep the brackets of bus bits from command substitution
+        for name, slot in slots.items():
+            tcl.write(f"set {{::floorplan(pin,{name})}} {slot['edge']}:{slot['range'][0]:g}-{slot['range'][1]:g}\n")
 
     print(f"floorplan: LANES {args.lanes}, cells {cell_area:.1f} um2 after scan, taps {tap_area:.1f}, "
           f"macros {macro_area:.1f}")
@@ -325,6 +446,9 @@ def main():
           f"utilization {100 * utilization:.2f}%, logic bands at {100 * stretch:.0f}% of their area")
     for band, (left, right) in bands.items():
         print(f"floorplan: {band:8s} {left:8.3f} to {right:8.3f} um, {right - left:7.3f} wide")
+    print(f"floorplan: coefficient store in the {store_band} band at {store_origin[0]:.3f}, {store_origin[1]:.3f} um")
+    if slots:
+        print(f"floorplan: {len(slots)} pin slots in the order of {order_path}")
 
 
 if __name__ == "__main__":

@@ -28,12 +28,12 @@ proc keep_hold_room {inst width} {
   $blockage setSoft
 }
 
-# coefficient store in the south-west corner, pins facing east
+# coefficient store where the floorplan puts it, pins facing east
 set store [macros_of fakeram7_64x256]
 if {[llength $store] != 1} {
   utl::error FLW 901 "expected one coefficient store, found [llength $store]"
 }
-place_macro -macro_name [$store getName] -location [list $::floorplan(core_lx) $::floorplan(core_ly)] -orientation MY
+place_macro -macro_name [$store getName] -location [list $::floorplan(store_lx) $::floorplan(store_ly)] -orientation MY
 keep_hold_room $store $::floorplan(hold_room_store)
 
 # banks in two columns, the first column from bank 0 at the north

@@ -16,6 +16,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 HORIZONTAL = {"M2", "M4", "M6", "M8"}
 PIN_LAYERS = ("M4", "M7")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7")
+AND_GATE = re.compile(r"^AND2\w*_ASAP7")
 
 
 def read_settings(path):
@@ -194,16 +195,20 @@ def check_macros(check, plan, placed, masters):
         left, right = plan["bands"][band]
         if not (left - 1e-6 <= boxes[name][0] and boxes[name][2] <= right + 1e-6):
             problems.append(f"{name} is not in its bank column {band} ({left} to {right} um)")
+    store = plan.get("store", {"band": "west", "origin": core[:2]})
     for name in stores:
-        if name in boxes and (abs(boxes[name][0] - core[0]) > 1e-3 or abs(boxes[name][1] - core[1]) > 1e-3):
-            problems.append(f"{name} is not in the south-west corner of the core")
+        origin = store["origin"]
+        if name in boxes and (abs(boxes[name][0] - origin[0]) > 1e-3 or abs(boxes[name][1] - origin[1]) > 1e-3):
+            problems.append(f"{name} is at {boxes[name][0]:.3f}, {boxes[name][1]:.3f} um, "
+                            f"planned {origin[0]:.3f}, {origin[1]:.3f} um in the {store['band']} band")
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
             if boxes_overlap(boxes[first], boxes[second]):
                 problems.append(f"{first} overlaps {second}")
     check.report("macro places and orientation", not problems, "; ".join(problems[:6]) or
-                 f"{len(boxes)} macros fixed in the core, mirrored, banks in their columns, store in the corner")
+                 f"{len(boxes)} macros fixed in the core, mirrored, banks in their columns, "
+                 f"store at its place in the {store['band']} band")
 
     intruders = []
     for name, component in placed["components"].items():
@@ -259,6 +264,76 @@ def check_pins(check, plan, placed):
                  f"{len(planned)} ports on their planned edges and layers")
 
 
+def read_pin_order(path):
+    order = []
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            edge, name = line.split()
+            order.append((edge, name))
+    return order
+
+
+def along_edge(pin, die):
+    for edge, (coordinate, side) in {"left": ("x", die[0]), "right": ("x", die[2]),
+                                     "bottom": ("y", die[1]), "top": ("y", die[3])}.items():
+        if abs(pin[coordinate] - side) < 0.2:
+            return edge, pin["y"] if coordinate == "x" else pin["x"]
+    return None, None
+
+
+def check_pin_order(check, order, placed, source):
+    die = placed["die"]
+    problems = []
+    edges = {}
+    for name, pin in placed["pins"].items():
+        if pin["x"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        edge, position = along_edge(pin, die)
+        edges.setdefault(edge, []).append((position, name))
+    listed = {name for _, name in order}
+    unlisted = sorted(set(placed["pins"]) - listed)
+    if unlisted:
+        problems.append(f"ports missing from the order: {' '.join(unlisted[:6])}")
+    for edge in ("left", "right", "bottom", "top"):
+        places = sorted(edges.get(edge, []))
+        for (first, first_name), (second, second_name) in zip(places, places[1:]):
+            if abs(second - first) < 0.001:
+                problems.append(f"{first_name} and {second_name} share {first:.3f} um on the {edge} edge")
+        wanted = [name for side, name in order if side == edge]
+        found = [name for _, name in places]
+        if found != wanted:
+            index = next((i for i, (a, b) in enumerate(zip(found, wanted)) if a != b), min(len(found), len(wanted)))
+            problems.append(f"the {edge} edge holds {len(found)} pins, the order {len(wanted)}, first differing "
+                            f"at place {index + 1}: {' '.join(found[index:index + 2]) or 'none'} "
+                            f"where the order has {' '.join(wanted[index:index + 2]) or 'none'}")
+    unplaced_edge = edges.get(None, [])
+    if unplaced_edge:
+        problems.append(f"pins on no edge: {' '.join(name for _, name in unplaced_edge[:6])}")
+    check.report("pin order along the edges", not problems, "; ".join(problems[:6]) or
+                 f"{len(order)} pins in the order of {source} along every edge")
+
+
+def check_pin_slots(check, plan, placed):
+    slots = plan.get("pin_slots")
+    if not slots:
+        check.report("pins in their slots", False, "a pin order is set, but the floorplan has no pin slots")
+        return
+    die = placed["die"]
+    problems = []
+    for name, slot in slots.items():
+        pin = placed["pins"].get(name)
+        if pin is None or pin["x"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        edge, position = along_edge(pin, die)
+        low, high = slot["range"]
+        if edge != slot["edge"] or not low - 1e-6 <= position <= high + 1e-6:
+            problems.append(f"{name} at {position:.3f} um of the {edge} edge, slot {slot['edge']} {low} to {high} um")
+    check.report("pins in their slots", not problems, "; ".join(problems[:6]) or
+                 f"{len(slots)} pins each in its own slot")
+
+
 def check_layers(check, settings, placed):
     problems = []
     if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2") or settings.get("MAX_ROUTING_LAYER") != "M7":
@@ -297,6 +372,20 @@ def check_chains(check, settings, placed, masters):
         master = masters[components[owner]["master"]]
         return master["pins"].get(pin) == "OUTPUT"
 
+    def port_behind(net, depth=0):
+        for owner, pin in nets.get(net, []):
+            if owner == "PIN":
+                return pin
+            if is_output(owner, pin) and PASS_THROUGH.match(components[owner]["master"]) and depth < 16:
+                return port_behind(pin_net.get((owner, "A")), depth + 1)
+        return None
+
+    # an AND2 that scan_mode enables on its other input passes the chain on to scan_out
+    def scan_mode_gate(owner, pin):
+        if not AND_GATE.match(components[owner]["master"]) or pin not in ("A", "B"):
+            return False
+        return port_behind(pin_net.get((owner, "B" if pin == "A" else "A"))) == "scan_mode"
+
     def successors(net, seen=None):
         seen = seen or set()
         found_si, found_ports = [], []
@@ -307,7 +396,7 @@ def check_chains(check, settings, placed, masters):
             master = components[owner]["master"]
             if master.startswith("SDFH") and pin == "SI":
                 found_si.append(owner)
-            elif PASS_THROUGH.match(master) and not is_output(owner, pin):
+            elif (PASS_THROUGH.match(master) or scan_mode_gate(owner, pin)) and not is_output(owner, pin):
                 for out_pin, direction in masters[master]["pins"].items():
                     out_net = pin_net.get((owner, out_pin))
                     if direction == "OUTPUT" and out_net and out_net not in seen:
@@ -401,6 +490,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--start-def", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed-def", required=True, help="placed DEF")
+    parser.add_argument("--pin-order", help="order of the pins along the edges, instead of PIN_ORDER")
     args = parser.parse_args()
 
     try:
@@ -414,6 +504,10 @@ def main():
         unknown = {c["master"] for d in (start, placed) for c in d["components"].values()} - set(masters)
         if unknown:
             raise ValueError(f"no LEF for {' '.join(sorted(unknown)[:4])}")
+        order_path = args.pin_order
+        if not order_path and settings.get("PIN_ORDER"):
+            order_path = settings["PIN_ORDER"].replace("$(FLOW_DIR)", str(Path(args.config).resolve().parent))
+        order = read_pin_order(order_path) if order_path else None
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"FAIL inputs: {error}")
         return 2
@@ -423,6 +517,10 @@ def main():
     check_utilization(check, plan, start, masters)
     check_macros(check, plan, placed, masters)
     check_pins(check, plan, placed)
+    if order is not None:
+        check_pin_order(check, order, placed, order_path)
+    if settings.get("PIN_ORDER"):
+        check_pin_slots(check, plan, placed)
     check_layers(check, settings, placed)
     check_chains(check, settings, placed, masters)
     print(f"floorplan check: {'FAIL' if check.failures else 'PASS'}, {check.failures} failed")
