@@ -9,8 +9,11 @@ set db [ord::get_db]
 # spare groups
 # each group sits in one row, its inputs on one tie-low cell. the kit has no mux outside the
 # dont-use list, so AOI21 and OAI21 stand in for one. the band grids round the planned count,
-# which gives 50 groups on this floorplan.
+# so the 52 planned by default give 50 groups on the floorplan of 1.0.
 set group_count 52
+if {[info exists ::env(SPARE_GROUPS)]} {
+  set group_count $::env(SPARE_GROUPS)
+}
 set group_types {INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 BUFx2 BUFx2}
 set tie_type TIELOx1
 set flavor _ASAP7_75t_L
