@@ -7,6 +7,7 @@ from collections import defaultdict
 BUFFER = re.compile(r'^(BUF|HB)\w*_ASAP7')
 INVERTER = re.compile(r'^INV\w*_ASAP7')
 NAND = re.compile(r'^NAND2\w*_ASAP7')
+AND = re.compile(r'^AND2\w*_ASAP7')
 INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', re.S | re.M)
 PIN = re.compile(r'\.(\w+)\s*\(\s*(\\\S+\s|[^)\s]+)\s*\)')
 
@@ -34,7 +35,7 @@ def read_netlist(path):
 
 
 # the flop or input port behind buffers and inverters, the inverters passed, and whether a
-# NAND2 with scan_mode on its other input gates the path
+# NAND2 or AND2 with scan_mode on its other input gates the path
 def source(net, cells, pins_of, drivers):
     inversions = 0
     gated = False
@@ -42,12 +43,12 @@ def source(net, cells, pins_of, drivers):
         name, pin = drivers[net]
         if INVERTER.match(cells[name]):
             inversions += 1
-        elif NAND.match(cells[name]) and not gated:
+        elif (NAND.match(cells[name]) or AND.match(cells[name])) and not gated:
             sides = [pins_of[name][input] for input in ('A', 'B')]
             modes = [side for side in sides if source_only_buffers(side, cells, pins_of, drivers) == 'scan_mode']
             if len(modes) != 1:
                 return name, inversions, gated
-            inversions += 1
+            inversions += 1 if NAND.match(cells[name]) else 0
             gated = True
             net = sides[1] if modes[0] == sides[0] else sides[0]
             continue
