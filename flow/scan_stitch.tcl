@@ -48,7 +48,50 @@ proc trace_clock {net} {
   return {"" ""}
 }
 
-# scan flops by clock and clock gate, with their places after the first global placement
+# slot centre of a pin on its core edge
+proc slot_centre {port} {
+  set key "pin,$port"
+  if {![info exists ::floorplan($key)]
+      || ![regexp {^(bottom|top|left|right):([0-9.]+)-([0-9.]+)$} $::floorplan($key) -> edge low high]} {
+    utl::error FLW 924 "the floorplan gives $port no slot"
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [ord::microns_to_dbu [expr {($low + $high) / 2.0}]]
+  switch $edge {
+    bottom {return [list $middle [$core yMin]]}
+    top {return [list $middle [$core yMax]]}
+    left {return [list [$core xMin] $middle]}
+    right {return [list [$core xMax] $middle]}
+  }
+}
+
+# trial placement with the pins at their slot centres
+# the first global placement leaves the pins out, so that flops which ports pull on (the
+# register port, the sample input) lie far from where they land. with the ends at the pins
+# the cells are placed once more with every pin at its slot centre, and the chains are cut
+# from that placement. the pins are taken out again for the pin placer.
+set scan_ends [expr {[info exists ::env(SCAN_ENDS)] ? $::env(SCAN_ENDS) : ""}]
+if {$scan_ends ni {"" pins}} {
+  utl::error FLW 923 "SCAN_ENDS is $scan_ends, expected pins or nothing"
+}
+if {$scan_ends eq "pins"} {
+  source $::env(FLOORPLAN_REGIONS)
+  set trial_pins [lmap key [lsort -dictionary [array names ::floorplan pin,*]] {string range $key 4 end}]
+  foreach port $trial_pins {
+    set layer [lindex [expr {[string match {[bt]*} $::floorplan(pin,$port)] ? $::env(IO_PLACER_V) : $::env(IO_PLACER_H)}] 0]
+    set centre [lmap value [slot_centre $port] {ord::dbu_to_microns $value}]
+    place_pin -pin_name $port -layer $layer -location $centre -force_to_die_boundary -placed_status
+  }
+  global_placement -density [place_density_with_lb_addon] -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  foreach port $trial_pins {
+    foreach pin [[$block findBTerm $port] getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
+# scan flops by clock and clock gate, with their places after global placement
 set groups [dict create clk_dsp {} clk_cfg {}]
 set unclocked {}
 foreach inst [$block getInsts] {
@@ -144,17 +187,157 @@ regexp {:([0-9.]+)-} $::floorplan(pins_scan) -> scan_west
 set start_x [ord::microns_to_dbu $scan_west]
 set start_y [[$block getCoreArea] yMin]
 
-# clk_dsp flops cut into chains of equal count along the walk
+# pieces of equal count, the first ones a flop longer
+proc cut {order count} {
+  set pieces {}
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set length [expr {[llength $order] / $count + ($chain < [llength $order] % $count)}]
+    lappend pieces [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  return $pieces
+}
+
+# the least-cost match of rows to columns of a square cost matrix (Hungarian method), as the
+# column of each row
+proc assignment {costs} {
+  set size [llength $costs]
+  set infinity [expr {1 << 62}]
+  for {set column 0} {$column <= $size} {incr column} {
+    set u($column) 0
+    set v($column) 0
+    set row_of($column) 0
+    set way($column) 0
+  }
+  for {set row 1} {$row <= $size} {incr row} {
+    set row_of(0) $row
+    set current 0
+    for {set column 0} {$column <= $size} {incr column} {
+      set least($column) $infinity
+      set used($column) 0
+    }
+    while {1} {
+      set used($current) 1
+      set from $row_of($current)
+      set delta $infinity
+      set next 0
+      for {set column 1} {$column <= $size} {incr column} {
+        if {$used($column)} {
+          continue
+        }
+        set reduced [expr {[lindex $costs $from-1 $column-1] - $u($from) - $v($column)}]
+        if {$reduced < $least($column)} {
+          set least($column) $reduced
+          set way($column) $current
+        }
+        if {$least($column) < $delta} {
+          set delta $least($column)
+          set next $column
+        }
+      }
+      for {set column 0} {$column <= $size} {incr column} {
+        if {$used($column)} {
+          incr u($row_of($column)) $delta
+          incr v($column) -$delta
+        } else {
+          incr least($column) -$delta
+        }
+      }
+      set current $next
+      if {$row_of($current) == 0} {
+        break
+      }
+    }
+    while {$current} {
+      set previous $way($current)
+      set row_of($current) $row_of($previous)
+      set current $previous
+    }
+  }
+  set match [lrepeat $size 0]
+  for {set column 1} {$column <= $size} {incr column} {
+    lset match $row_of($column)-1 [expr {$column - 1}]
+  }
+  return $match
+}
+
+proc end_flop {clock port} {
+  lassign [slot_centre $port] x y
+  set flops [dict get $::free_flops $clock]
+  set index [lindex [nearest $flops $x $y] 0]
+  dict set ::free_flops $clock [lreplace $flops $index $index]
+  return [lindex $flops $index 0]
+}
+
+proc link_length {from to} {
+  return [distance [list $to {*}[dict get $::flop_place $to]] {*}[dict get $::flop_place $from]]
+}
+
+# a body between two ends, in the direction with the shorter links, and their sum
+proc joined {first body last} {
+  set forward [expr {[link_length $first [lindex $body 0]] + [link_length [lindex $body end] $last]}]
+  set backward [expr {[link_length $first [lindex $body end]] + [link_length [lindex $body 0] $last]}]
+  if {$backward < $forward} {
+    return [list [lreverse $body] $backward]
+  }
+  return [list $body $forward]
+}
+
 set dsp_order [gate_order [dict get $groups clk_dsp] $start_x $start_y]
 set dsp_chains [expr {$chain_count - 1}]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $dsp_chains} {incr chain} {
-  set length [expr {[llength $dsp_order] / $dsp_chains + ($chain < [llength $dsp_order] % $dsp_chains)}]
-  lappend chains [lrange $dsp_order $start [expr {$start + $length - 1}]]
-  incr start $length
+if {$scan_ends eq ""} {
+  # clk_dsp flops cut into chains of equal count along the walk
+  set chains [cut $dsp_order $dsp_chains]
+  lappend chains [gate_order [dict get $groups clk_cfg] $start_x $start_y]
+} else {
+  # each chain's first and last flop are the free flops of its clock nearest the centres of
+  # its scan_in and scan_out slots, taken chain by chain. the rest of the walk is cut as
+  # above, and the chains take its pieces, each in one direction, so that the links from
+  # the first flop and to the last flop are shortest in sum.
+  set ::free_flops [dict create]
+  set ::flop_place [dict create]
+  dict for {clock members} $groups {
+    set flops [concat {*}[dict values $members]]
+    dict set ::free_flops $clock $flops
+    foreach flop $flops {
+      dict set ::flop_place [lindex $flop 0] [lrange $flop 1 2]
+    }
+  }
+  set ends {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock [expr {$chain == $cfg_chain ? "clk_cfg" : "clk_dsp"}]
+    lappend ends [list [end_flop $clock "scan_in\[$chain\]"] [end_flop $clock "scan_out\[$chain\]"]]
+  }
+  set taken [dict create]
+  foreach inst [concat {*}$ends] {
+    dict set taken $inst 1
+  }
+  set dsp_rest [lmap inst $dsp_order {if {[dict exists $taken $inst]} continue; set inst}]
+  set pieces [cut $dsp_rest $dsp_chains]
+  set costs {}
+  for {set chain 0} {$chain < $dsp_chains} {incr chain} {
+    lassign [lindex $ends $chain] first last
+    lappend costs [lmap piece $pieces {lindex [joined $first $piece $last] 1}]
+  }
+  set match [assignment $costs]
+  set cfg_order [gate_order [dict get $groups clk_cfg] $start_x $start_y]
+  set cfg_rest [lmap inst $cfg_order {if {[dict exists $taken $inst]} continue; set inst}]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $ends $chain] first last
+    set rest [expr {$chain == $cfg_chain ? $cfg_rest : [lindex $pieces [lindex $match $chain]]}]
+    lassign [joined $first $rest $last] body links
+    lappend chains [concat [list $first] $body [list $last]]
+    lassign [slot_centre "scan_in\[$chain\]"] x y
+    set in_length [distance [list $first {*}[dict get $::flop_place $first]] $x $y]
+    lassign [slot_centre "scan_out\[$chain\]"] x y
+    set out_length [distance [list $last {*}[dict get $::flop_place $last]] $x $y]
+    utl::info FLW 925 [format "scan chain %d ends: %s %.1f um from scan_in, %s %.1f um from scan_out, %.1f um of links to the body" \
+      $chain [$first getName] [ord::dbu_to_microns $in_length] [$last getName] [ord::dbu_to_microns $out_length] \
+      [ord::dbu_to_microns $links]]
+  }
 }
-lappend chains [gate_order [dict get $groups clk_cfg] $start_x $start_y]
 
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -212,6 +395,25 @@ proc remove_unread {net} {
   }
 }
 
+# scan_out gate
+# with SCAN_OUT_GATE each scan_out is the AND of its chain's last QN and scan_mode, so that it
+# is low outside scan mode. the gates are dont_touch, to keep them through repair.
+set gate_master NULL
+if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
+  set gate_name $::env(SCAN_OUT_GATE)
+  set gate_master [[ord::get_db] findMaster $gate_name]
+  if {$gate_master eq "NULL" || ![string match AND2x* $gate_name]
+      || [lsort [lmap mterm [$gate_master getMTerms] {$mterm getName}]] ne {A B VDD VSS Y}} {
+    utl::error FLW 926 "SCAN_OUT_GATE $gate_name is not a two-input AND of the kit"
+  }
+  foreach pattern [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}] {
+    if {[string match $pattern $gate_name]} {
+      utl::error FLW 927 "SCAN_OUT_GATE $gate_name is a dont-use cell ($pattern)"
+    }
+  }
+  set scan_mode [port_net scan_mode]
+}
+
 # stitch, scan_in[i] to the first SI and the last QN to scan_out[i]
 set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order "# chain position clock instance"
@@ -229,9 +431,27 @@ foreach members $chains {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  if {$gate_master eq "NULL"} {
+    $scan_out connect $previous
+  }
   if {$tied ne "NULL"} {
     remove_unread $tied
+  }
+  if {$gate_master ne "NULL"} {
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
+    # the tied net is gone by now, which frees the port's name for the gate's output
+    set net_name [$scan_out getName]
+    if {[$block findNet $net_name] ne "NULL"} {
+      set net_name scan_out_gate_${chain}_y
+    }
+    set gated [odb::dbNet_create $block $net_name]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode
+    [$gate findITerm Y] connect $gated
+    $scan_out connect $gated
+    $gate setDoNotTouch 1
   }
   utl::info FLW 922 "scan chain $chain on $clock: [llength $members] flops"
   incr chain
