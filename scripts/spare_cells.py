@@ -6,7 +6,9 @@ import sys
 from pathlib import Path
 
 PREFIX = "spare_"
-LEAST = 500
+# spares at least this share of the standard cells, fill and taps aside
+SHARE = 0.01
+NOT_COUNTED = ("FILLER", "TAPCELL", "DECAP", "fakeram")
 GROUP = collections.Counter({"INVx2": 2, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1, "OAI21x1": 1, "BUFx2": 2})
 TIE = "TIELOx1"
 
@@ -197,8 +199,9 @@ def main():
             if strangers:
                 problems.append(f"tie net {tie_net} of group {group} also reaches {strangers[0]}")
         spares += len(members) - 1
-    if spares < LEAST:
-        problems.append(f"{spares} spare cells, fewer than {LEAST}")
+    cells = sum(1 for master in masters.values() if not master.startswith(NOT_COUNTED))
+    if spares < SHARE * cells:
+        problems.append(f"{spares} spare cells, fewer than {100 * SHARE:g}% of the {cells} cells")
 
     verdict = "FAIL" if problems else "PASS"
     detail = "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
@@ -209,11 +212,12 @@ def main():
               + f" ({sum(left.values())} of {spares})")
         for name, kind, group, wiring in used:
             print(f"spare_cells used: {name} {kind} group {group}: {wiring}")
-        print(f"spare_cells read {args.def_path}: {spares} spare cells in {len(groups)} groups, {len(used)} used "
+        print(f"spare_cells read {args.def_path}: {spares} spare cells in {len(groups)} groups "
+              f"({100 * spares / max(cells, 1):.2f}% of {cells} cells), {len(used)} used "
               f"and {sum(left.values())} left{', ' + detail if detail else ''} {verdict}")
         return 0 if verdict == "PASS" else 1
-    print(f"spare_cells read {args.def_path}: {spares} spare cells in {len(groups)} groups"
-          f"{', ' + detail if detail else ''} {verdict}")
+    print(f"spare_cells read {args.def_path}: {spares} spare cells in {len(groups)} groups "
+          f"({100 * spares / max(cells, 1):.2f}% of {cells} cells){', ' + detail if detail else ''} {verdict}")
     return 0 if verdict == "PASS" else 1
 
 
