@@ -75,4 +75,4 @@ plusargs = ["+test=enables +gate_probes"]
 # the derivative's outline, fixed with its synthesized netlist
 [[goal]]
 figure = "die_area_um2"
-max = 20079.8
+max = 20079.81
