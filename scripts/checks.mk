@@ -22,12 +22,19 @@ FOUR_STATE_NETLIST ?= $(CHECKS_DIR)/synth/chz.v
 FOUR_STATE_NETLIST_DIR ?= $(CHECKS_DIR)/four_state_netlist
 LANE_LOAD_RTL ?= $(RTL_FILES)
 LANE_LOAD_DIR ?= $(CHECKS_DIR)/lane_load
+CHANNEL_REGS_RTL ?= $(RTL_FILES)
+CHANNEL_REGS_DIR ?= $(CHECKS_DIR)/channel_regs
+# the lane count as written in the top, so that the test does not take it from the block it checks
+CHANNEL_REGS_LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/chz.sv)
+REPLAY_RTL ?= $(RTL_FILES)
+REPLAY_DIR ?= $(CHECKS_DIR)/replay
 
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
 
 .PHONY: checks checks-faults slvt-share spare-cells scan-shift scan-report four-state four-state-rtl four-state-netlist lane-load views-check
 .PHONY: scan-out-low
+.PHONY: channel-regs fault-channel-regs replay fault-replay-credit fault-replay-queue
 .NOTPARALLEL: checks checks-faults
 
 # the hand-off views exist only for a routed layout. scan_out is held low in functional mode only from the
@@ -131,6 +138,29 @@ lane-load: $(LANE_LOAD_RTL) $(BENCH_FILES) FORCE
 	@$(call CHECK_SIMULATE,$(LANE_LOAD_DIR)/files.f,lane_load_tb,$(LANE_LOAD_DIR)/sim.log,+test=workload); \
 	python3 scripts/lane_load.py --log $(LANE_LOAD_DIR)/sim.log --status $$?
 
+# frequency word addresses past the last SC-QAM channel, ID and SC-QAM tags at the lane count of the top
+channel-regs: $(CHANNEL_REGS_RTL) FORCE
+	@mkdir -p $(CHANNEL_REGS_DIR)
+	@printf '%s\n' --timescale $(or $(BENCH_TIMESCALE),1ns/1ps) $(CHANNEL_REGS_RTL) $(SIM_MODELS) \
+		tests/channel_regs_tb.sv > $(CHANNEL_REGS_DIR)/files.f
+	@$(call CHECK_SIMULATE,$(CHANNEL_REGS_DIR)/files.f,channel_regs_tb,$(CHANNEL_REGS_DIR)/sim.log,+lanes=$(CHANNEL_REGS_LANES)); \
+	status=$$?; grep '^CHANNEL_REGS' $(CHANNEL_REGS_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep '^CHANNEL_REGS' $(CHANNEL_REGS_DIR)/sim.log | tail -n 1)" != "CHANNEL_REGS PASS" ]; then \
+		echo "channel_regs: exit $$status, log $(CHANNEL_REGS_DIR)/sim.log FAIL"; exit 1; \
+	fi
+
+# the same samples give the same outputs in short bursts as in the regular pattern, from power-up and
+# after a reset
+replay: $(REPLAY_RTL) FORCE
+	@mkdir -p $(REPLAY_DIR)
+	@printf '%s\n' --timescale $(or $(BENCH_TIMESCALE),1ns/1ps) $(REPLAY_RTL) $(SIM_MODELS) tests/replay_tb.sv \
+		> $(REPLAY_DIR)/files.f
+	@$(call CHECK_SIMULATE,$(REPLAY_DIR)/files.f,replay_tb,$(REPLAY_DIR)/sim.log); \
+	status=$$?; grep '^REPLAY' $(REPLAY_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep '^REPLAY' $(REPLAY_DIR)/sim.log | tail -n 1)" != "REPLAY PASS" ]; then \
+		echo "replay: exit $$status, log $(REPLAY_DIR)/sim.log FAIL"; exit 1; \
+	fi
+
 # hand-off views read as the top reads them: abstract and both timing models in one session,
 # the block as a cell against the port budgets, beside the block's own port figures
 VIEW_CHECK_DIR ?= $(CHECKS_DIR)/views
@@ -181,6 +211,9 @@ four_state_fault = four-state-rtl FOUR_STATE_RTL=$(call patched_rtl,four_state_v
 	FOUR_STATE_RTL_DIR=$(FAULTS_DIR)/four_state_valid_reset/run
 lane_load_fault = lane-load LANE_LOAD_RTL=$(call patched_rtl,lane_load_idle_pair) \
 	LANE_LOAD_DIR=$(FAULTS_DIR)/lane_load_idle_pair/run
+channel_regs_fault = channel-regs CHANNEL_REGS_RTL=$(call patched_rtl,fcw_alias) \
+	CHANNEL_REGS_DIR=$(FAULTS_DIR)/fcw_alias/run
+replay_fault = replay REPLAY_RTL=$(call patched_rtl,$(1)) REPLAY_DIR=$(FAULTS_DIR)/$(1)/run
 
 # bad inputs from the layout under check
 $(LAYOUT_FAULTS)/slvt/chz.def: $(SLVT_DEF) tests/faults/slvt_swap.py
@@ -252,6 +285,19 @@ fault-four-state: $(FAULTS_DIR)/four_state_valid_reset/patched
 
 fault-lane-load: $(FAULTS_DIR)/lane_load_idle_pair/patched
 	$(call expect_failure,lane_load,$(lane_load_fault),^lane_load: [-+][0-9.]+% from the expected load)
+
+# a frequency word decode that ignores address bits 2:1, so that the addresses past the channels alias
+fault-channel-regs: $(FAULTS_DIR)/fcw_alias/patched
+	$(call expect_failure,channel_regs,$(channel_regs_fault),^CHANNEL_REGS FAIL frequency word at 00[89] reads)
+
+# the credit of channel 1 keeps its value through the reset, so that a batch may start before the
+# channel's last word is written
+fault-replay-credit: $(FAULTS_DIR)/credit_reset/patched
+	$(call expect_failure,replay_credit,$(call replay_fault,credit_reset),^REPLAY FAIL pass [02] .short bursts)
+
+# OFDM batches start whatever the OFDM write queue holds, so that short bursts overrun it
+fault-replay-queue: $(FAULTS_DIR)/ofdm_queue_high/patched
+	$(call expect_failure,replay_queue,$(call replay_fault,ofdm_queue_high),^REPLAY FAIL pass [02] .short bursts)
 
 # scan_out on a netlist without the chains (the synthesized one) is low for nothing, and on the released
 # routed netlist it shows the ends of the chains. both read the released chain order, which the metal-only
