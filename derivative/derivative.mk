@@ -33,7 +33,16 @@ DERIVATIVE_MARK := $(shell cat derivative.txt)
 VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
 VIEWS_COMMIT = $(word 3,$(DERIVATIVE_MARK))
 
-.PHONY: derivative-function derivative-signoff
+.PHONY: derivative-function derivative-signoff scan-ends
+
+# chain ends at their pins: the first and last flop of every clk_dsp chain within the limit of
+# its placed scan_in and scan_out pins
+SCAN_ENDS_DEF ?= $(CHECK_LAYOUT)/chz.def
+SCAN_ENDS_LIMIT ?= 10
+
+scan-ends: $(SCAN_ENDS_DEF) $(SCAN_CHAINS) FORCE
+	@python3 scripts/scan_ends.py --def $(SCAN_ENDS_DEF) --chains $(SCAN_CHAINS) \
+	  --floorplan $(FLOW_PLAN)/floorplan.tcl --limit $(SCAN_ENDS_LIMIT)
 
 # function checks in CI
 derivative-function:
@@ -45,7 +54,7 @@ derivative-function:
 
 # whole sign-off: layout and views, the sign-off command, then the project's own checks on the
 # routed layout. every step runs, and the target fails if any failed.
-DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low
+DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends
 
 derivative-signoff: gds views
 	@mkdir -p build/logs; failed=0; \
