@@ -270,6 +270,173 @@ proc end_flop {clock port} {
   return [lindex $flops $index 0]
 }
 
+# free sites for the fixed chain ends
+# a site is free when the flop's room from it lies in a row, clear of fixed cells (macros,
+# taps, slice registers), blockages and the ends fixed before it
+proc end_take {y left right} {
+  dict lappend ::end_taken $y [list $left $right]
+}
+
+proc end_sites {} {
+  set block [ord::get_db_block]
+  set ::end_rows {}
+  set ::end_taken [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ::end_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  foreach box $boxes {
+    foreach row $::end_rows {
+      set y [lindex $row 0]
+      if {$y >= [$box yMin] && $y < [$box yMax]} {
+        end_take $y [$box xMin] [$box xMax]
+      }
+    }
+  }
+
+  # scan flop widths, and the widest that repair may choose
+  set ::narrowest_width ""
+  set ::resized_width 0
+  set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![string match SDFH* $name]} {
+        continue
+      }
+      set width [$master getWidth]
+      if {$::narrowest_width eq "" || $width < $::narrowest_width} {
+        set ::narrowest_width $width
+      }
+      set usable 1
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        set ::resized_width [expr {max($::resized_width, $width)}]
+      }
+    }
+  }
+}
+
+# a resized cell keeps its origin, so a fixed end keeps room to its right for the widest scan
+# flop that repair may choose. with every scan flop on the dont-use list that is its own width.
+proc end_room {inst} {
+  return [expr {max([[$inst getMaster] getWidth], $::resized_width)}]
+}
+
+# the free site for a room of width nearest a point, as x y orient
+proc end_site {x y width} {
+  set best {}
+  foreach row [lsort -integer -index 0 $::end_rows] {
+    lassign $row row_y row_left row_right orient site
+    set row_distance [expr {abs($row_y - $y)}]
+    if {[llength $best] && $row_distance >= [lindex $best 3]} {
+      continue
+    }
+    set spans [expr {[dict exists $::end_taken $row_y] ? [dict get $::end_taken $row_y] : {}}]
+    set start $row_left
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list $row_right $row_right]]] {
+      lassign $span taken_left taken_right
+      set end [expr {min($taken_left, $row_right)}]
+      set low [expr {$row_left + (($start - $row_left + $site - 1) / $site) * $site}]
+      set high [expr {$row_left + (($end - $width - $row_left) / $site) * $site}]
+      if {$end - $width >= $row_left && $low <= $high} {
+        set site_x [expr {$row_left + round(double($x - $row_left) / $site) * $site}]
+        set site_x [expr {min(max($site_x, $low), $high)}]
+        set site_distance [expr {abs($site_x - $x) + $row_distance}]
+        if {![llength $best] || $site_distance < [lindex $best 3]} {
+          set best [list $site_x $row_y $orient $site_distance]
+        }
+      }
+      set start [expr {max($start, $taken_right)}]
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 928 "no free site for a scan chain end"
+  }
+  return [lrange $best 0 2]
+}
+
+# half perimeter of a flop's functional nets (D and QN) with the flop at x y
+proc functional_length {inst x y} {
+  set length 0
+  foreach pin {D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs [list $x]
+    set ys [list $y]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [$iterm getAvgXY] found other_x other_y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] other_x other_y
+        }
+        lappend xs $other_x
+        lappend ys $other_y
+      }
+    }
+    incr length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  return $length
+}
+
+# end of a clk_dsp chain, fixed (FIRM) on the free site nearest its pin slot's centre, so
+# that the later placements and repair leave it at its pin
+proc fixed_end_flop {port} {
+  lassign [slot_centre $port] x y
+  lassign [end_site $x $y [expr {max($::narrowest_width, $::resized_width)}]] near_x near_y
+  set flops [dict get $::free_flops clk_dsp]
+  set movable [lmap flop $flops {if {[[lindex $flop 0] isFixed]} continue; set flop}]
+  set near [lsort -integer -index 1 [lmap flop $movable {list $flop [distance $flop $near_x $near_y]}]]
+  # of the 32 movable flops nearest the site the one whose functional nets are shortest once
+  # there is taken, since the nearest may serve logic far off, which then pulls timing through
+  # the end
+  set sites [dict create]
+  set best ""
+  foreach candidate [lrange $near 0 31] {
+    set flop [lindex $candidate 0]
+    set room [end_room [lindex $flop 0]]
+    if {![dict exists $sites $room]} {
+      dict set sites $room [end_site $x $y $room]
+    }
+    lassign [dict get $sites $room] site_x site_y
+    set length [functional_length [lindex $flop 0] $site_x $site_y]
+    if {$best eq "" || $length < $best_length} {
+      set best $flop
+      set best_length $length
+      set best_room $room
+    }
+  }
+  set index [lsearch -exact $flops $best]
+  dict set ::free_flops clk_dsp [lreplace $flops $index $index]
+  set inst [lindex $best 0]
+  lassign [dict get $sites $best_room] site_x site_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus FIRM
+  end_take $site_y $site_x [expr {$site_x + $best_room}]
+  dict set ::flop_place $inst [list $site_x $site_y]
+  utl::info FLW 929 [format "%s end %s fixed %.1f um from its slot centre, moved %.1f um, functional nets %.1f um" \
+    $port [$inst getName] [ord::dbu_to_microns [expr {abs($site_x - $x) + abs($site_y - $y)}]] \
+    [ord::dbu_to_microns [distance $best $site_x $site_y]] [ord::dbu_to_microns $best_length]]
+  return $inst
+}
+
 proc link_length {from to} {
   return [distance [list $to {*}[dict get $::flop_place $to]] {*}[dict get $::flop_place $from]]
 }
@@ -291,10 +458,10 @@ if {$scan_ends eq ""} {
   set chains [cut $dsp_order $dsp_chains]
   lappend chains [gate_order [dict get $groups clk_cfg] $start_x $start_y]
 } else {
-  # each chain's first and last flop are the free flops of its clock nearest the centres of
-  # its scan_in and scan_out slots, taken chain by chain. the rest of the walk is cut as
-  # above, and the chains take its pieces, each in one direction, so that the links from
-  # the first flop and to the last flop are shortest in sum.
+  # each chain's first and last flop are taken near the centres of its scan_in and scan_out
+  # slots, chain by chain. the rest of the walk is cut as above, and the chains take its
+  # pieces, each in one direction, so that the links from the first flop and to the last
+  # flop are shortest in sum.
   set ::free_flops [dict create]
   set ::flop_place [dict create]
   dict for {clock members} $groups {
@@ -304,10 +471,16 @@ if {$scan_ends eq ""} {
       dict set ::flop_place [lindex $flop 0] [lrange $flop 1 2]
     }
   }
+  # the clk_dsp ends are fixed at their pins. chain 15 keeps its ends where they are taken,
+  # since its flops serve the register port on the north edge, far from its pins.
+  end_sites
   set ends {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set clock [expr {$chain == $cfg_chain ? "clk_cfg" : "clk_dsp"}]
-    lappend ends [list [end_flop $clock "scan_in\[$chain\]"] [end_flop $clock "scan_out\[$chain\]"]]
+    if {$chain == $cfg_chain} {
+      lappend ends [list [end_flop clk_cfg "scan_in\[$chain\]"] [end_flop clk_cfg "scan_out\[$chain\]"]]
+    } else {
+      lappend ends [list [fixed_end_flop "scan_in\[$chain\]"] [fixed_end_flop "scan_out\[$chain\]"]]
+    }
   }
   set taken [dict create]
   foreach inst [concat {*}$ends] {
