@@ -53,8 +53,9 @@ derivative-function:
 	[ $$status -eq 0 ] && grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)' build/logs/function.log
 
 # whole sign-off: layout and views, the sign-off command, then the project's own checks on the
-# routed layout. every step runs, and the target fails if any failed.
-DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends
+# routed layout. every step runs, and the target fails if any failed. the locked bench drives no
+# short bursts and no address of the absent third channel, so replay and channel-regs cover them.
+DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends channel-regs replay
 
 derivative-signoff: gds views
 	@mkdir -p build/logs; failed=0; \

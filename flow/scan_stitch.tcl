@@ -570,7 +570,9 @@ proc remove_unread {net} {
 
 # scan_out gate
 # with SCAN_OUT_GATE each scan_out is the AND of its chain's last QN and scan_mode, so that it
-# is low outside scan mode. the gates are dont_touch, to keep them through repair.
+# is low outside scan mode. placement buffers no port that case analysis holds constant, as
+# scan_out now is in functional mode, so each port gets its buffer here. dont_touch keeps it
+# through the buffer removal before placement.
 set gate_master NULL
 if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
   set gate_name $::env(SCAN_OUT_GATE)
@@ -585,6 +587,7 @@ if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
     }
   }
   set scan_mode [port_net scan_mode]
+  set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 }
 
 # stitch, scan_in[i] to the first SI and the last QN to scan_out[i]
@@ -614,17 +617,23 @@ foreach members $chains {
     set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
     $gate setLocation {*}[[lindex $members end] getLocation]
     $gate setPlacementStatus PLACED
-    # the tied net is gone by now, which frees the port's name for the gate's output
-    set net_name [$scan_out getName]
-    if {[$block findNet $net_name] ne "NULL"} {
-      set net_name scan_out_gate_${chain}_y
-    }
-    set gated [odb::dbNet_create $block $net_name]
+    set gated [odb::dbNet_create $block scan_out_gate_${chain}_y]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode
     [$gate findITerm Y] connect $gated
-    $scan_out connect $gated
-    $gate setDoNotTouch 1
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_port_$chain]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    # the tied net is gone by now, which frees the port's name for the buffer's output
+    set net_name [$scan_out getName]
+    if {[$block findNet $net_name] ne "NULL"} {
+      set net_name scan_out_port_${chain}_y
+    }
+    set buffered [odb::dbNet_create $block $net_name]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $scan_out connect $buffered
+    $buffer setDoNotTouch 1
   }
   utl::info FLW 922 "scan chain $chain on $clock: [llength $members] flops"
   incr chain
