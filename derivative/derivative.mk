@@ -33,6 +33,10 @@ DERIVATIVE_MARK := $(shell cat derivative.txt)
 VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
 VIEWS_COMMIT = $(word 3,$(DERIVATIVE_MARK))
 
+# scan_out is held low in functional mode from the first layout, so the functional models carry
+# no arc on it
+VIEW_CONSTANT_OUTPUTS = scan_out*
+
 .PHONY: derivative-function derivative-signoff scan-ends
 
 # chain ends at their pins: the first and last flop of every clk_dsp chain within the limit of
