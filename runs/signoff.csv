@@ -35,3 +35,21 @@ chz_eco,setup_slack_ns,0.065061
 chz_eco,synth_cells,43276
 chz_eco,timed_endpoints,47448
 chz_eco,wire_length_um,291276
+chz_l12,bench_ofdm_out_per_kcycle,204.8
+chz_l12,bench_samples_in_per_kcycle,409.6
+chz_l12,bench_scqam_out_per_kcycle,12.8
+chz_l12,bench_window_begin_ns,6898.5
+chz_l12,bench_window_end_ns,33148.5
+chz_l12,cell_area_um2,7272.64
+chz_l12,core_area_um2,18850.9
+chz_l12,die_area_um2,20079.8
+chz_l12,excepted_endpoints,3034
+chz_l12,exceptions,31
+chz_l12,hold_slack_ns,0.005104
+chz_l12,max_delays_ns,11
+chz_l12,period_ns,1
+chz_l12,power_mw,67.5609
+chz_l12,setup_slack_ns,0.058246
+chz_l12,synth_cells,37014
+chz_l12,timed_endpoints,41962
+chz_l12,wire_length_um,271487
