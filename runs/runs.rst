@@ -165,3 +165,36 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,247
      - r13_release
+   * - R14
+     - cf71ef2
+     - 12
+     - synthesis and outline of the derivative
+     - -21.5
+     - 
+     - 
+     - 
+     - 
+     - 6,033.6
+     - r14_derivative_outline
+   * - R15
+     - 6f982ce
+     - 12
+     - placement of the derivative
+     - +66.9
+     - 0
+     - +13.5 / +1.9
+     - none outside the macros (estimate)
+     - not run
+     - 7,021.1
+     - r15_derivative_placement
+   * - R16
+     - 503aa07 (layout of 6f982ce)
+     - 12
+     - whole sign-off of the derivative, SIGNOFF PASS
+     - +58.2
+     - 0
+     - +22.5 / +5.1
+     - 0 router violations
+     - 0
+     - 7,272.6
+     - r16_derivative_signoff
