@@ -976,7 +976,8 @@ the derivative's own, and the ports, their names and the register addresses are
 unchanged. The derivative is laid out on an outline of its own, not changed
 from the layout of release 1.0. The figures of the clock tree, the floorplan,
 the power grid and the scan chains in the sections above were measured on the
-layout of release 1.0 and do not hold for it.
+layout of release 1.0 and do not hold for it. The derivative's own figures are
+given in the subsections below.
 
 Sizes
 ~~~~~
@@ -1109,6 +1110,12 @@ low as soon as ``scan_mode`` is low and needs no reset. The functional
 constraints drop the setup exception to ``scan_out``, as for revision 1 of
 release 1.0.
 
+The gate of chain i is an ``AND2x2`` named ``scan_out_gate_<i>``, and it drives
+the port through a ``BUFx4`` of its own, ``scan_out_port_<i>``. The stitching
+adds the buffer because placement buffers no port that case analysis holds
+constant, and in functional mode ``scan_out`` is such a port. The buffer is
+dont_touch, so that the buffer removal before placement keeps it.
+
 The RTL ties ``scan_out`` low, so the equivalence check leaves the scan outputs
 out, and the gates are verified by simulation of the routed netlist instead.
 The chains must shift in test mode, and every ``scan_out`` bit must be known and
@@ -1129,20 +1136,29 @@ testbench runs its tests on them. The tree's results lie in ``build/l12/work``.
 
 ``make l12-signoff`` builds the layout to GDS and the hand-off views, signs it
 off with ``signoff/chz_l12.toml``, and then runs the project's own checks on the
-routed layout (``place-check``, ``slice-report``, ``clock-report``, ``checks``
-and ``scan-out-low``). It fails if any step fails. The configuration takes the
-locked limits of release 1.0 and adds a goal of at most 20,079.8 um2 on the
-die area, which is the derivative's outline. ``make signoff`` runs it after the
-sign-off of releases 1.0 and 1.1, and continuous integration runs the design
-and bench checks of the derivative (``make l12-function``).
+routed layout (``place-check``, ``slice-report``, ``clock-report``, ``checks``,
+``scan-out-low``, ``scan-ends``, ``channel-regs`` and ``replay``). It fails if
+any step fails. The locked testbench drives no address of the absent third
+channel and no short input bursts, so ``channel-regs`` and ``replay`` cover
+them. The configuration takes the locked limits of release 1.0 and adds a goal
+of at most 20,079.81 um2 on the die area, which is the derivative's outline.
+``make signoff`` runs it after the sign-off of releases 1.0 and 1.1, and
+continuous integration runs the design and bench checks of the derivative
+(``make l12-function``).
+
+The figures of the derivative come from three runs. R14 synthesized it and
+derived its outline, R15 placed it at commit 6f982ce, and R16 ran ``make
+l12-signoff`` at commit 503aa07, which routed that placement and signed it off.
+In R16 the sign-off passed, with 27 checks passing and the rest not applicable,
+and all eight own checks passed.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The outline is derived as in the Floorplan section, at the same starting
 utilization of 56%, from the derivative's synthesized netlist of 37,014 cells
-and 10,094 flip-flops. The floorplan script gave these figures at commit
-cf71ef2.
+and 10,094 flip-flops. The floorplan script gave these figures in R14, on
+commit cf71ef2, and the placement check of R15 measured the utilization.
 
 .. list-table::
    :header-rows: 1
@@ -1158,9 +1174,11 @@ cf71ef2.
    * - core
      - 167.832 x 112.320 um (416 rows), 18,850.9 um2
    * - die
-     - 172.152 x 116.640 um, 20,079.8 um2
+     - 172.152 x 116.640 um, 20,079.81 um2
    * - aspect ratio of the core
      - 1.494
+   * - utilization at the start of placement, measured
+     - 56.15%
 
 Data crosses the block from west to east in the order of release 1.0. The
 samples enter on the west edge and reach the halfband and the rotator, then the
@@ -1168,19 +1186,463 @@ two bank columns, the spine with the crossbar and the scheduler, and the lane
 array, and the outputs leave on the east edge. The pins lie on the same edges
 as in release 1.0 and in the same order along each edge.
 
-The six banks stand in two columns of three, banks 0 to 2 in the first. Both
-columns hold the same number of banks. Three banks are 64.8 um of a core height
-of 112.32 um, where the first column of release 1.0 held four, 86.4 um of
-118.8 um.
+.. image:: ../runs/placement_l12.png
+   :alt: placed derivative of R15, west to east the halfband and rotator, two
+         columns of three banks, the coefficient store in the spine, and the
+         lane array
 
-The coefficient store moves from the south-west corner to the west side of the
-lane array, at the middle of the array's height, with its pins facing the
-array. Its 16-bit coefficient register feeds the coefficient register of every
-lane in the next cycle, and its read address and tap index come from the
-scheduler in the spine. From the south-west corner that broadcast crosses both
-bank columns and the spine and climbs to lane 0 at the north edge.
+**Bands.** The bands follow the rules of the Floorplan section, with the
+coefficient store counted in the spine band. The spine is therefore a macro
+band, as wide as the store with a halo on each side, its hold strip and a
+channel of 4.32 um. The figures are those of R15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - from (um)
+     - to (um)
+     - width (um)
+     - contents
+   * - west
+     - 2.160
+     - 28.188
+     - 26.028
+     - halfband and rotator
+   * - first bank column
+     - 28.188
+     - 53.568
+     - 25.380
+     - banks 0 to 2 and their interface registers
+   * - second bank column
+     - 53.568
+     - 78.948
+     - 25.380
+     - banks 3 to 5 and their interface registers
+   * - spine
+     - 78.948
+     - 122.148
+     - 43.200
+     - coefficient store and its logic, crossbar and scheduler
+   * - lane array
+     - 122.148
+     - 169.290
+     - 47.142
+     - the 12 lane strips
+   * - east
+     - 169.290
+     - 169.992
+     - 0.702
+     - formatter
+
+**Macros.** Every macro is mirrored (MY) as in release 1.0, so that its pins
+face east, and each keeps a halo of 1.08 um and a hold strip in front of its
+pins. The places are those of R15 and of the routed layout of R16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - lower left corner (um)
+     - hold strip (um)
+   * - ``u_cst.store``
+     - 33.250 x 46.800
+     - 80.028, 34.560
+     - 3.456
+   * - banks 0, 1, 2
+     - 16.720 x 21.600
+     - x 29.268, y 92.880, 47.520, 2.160
+     - 2.160
+   * - banks 3, 4, 5
+     - 16.720 x 21.600
+     - x 54.648, y 92.880, 47.520, 2.160
+     - 2.160
+
+The banks' pins face east toward the crossbar in the spine, which reads every
+bank. The first column holds ceil(B/2) = 3 banks, so both columns hold three,
+and the banks of a column are spread evenly between the south and north edges
+of the core as in release 1.0. Each column therefore has a bank at the north
+edge, one at the middle and one at the south edge, with 23.76 um of rows
+between neighbours. Three banks take 64.8 um of the core height of 112.32 um,
+where the first column of release 1.0 held four, 86.4 um of 118.8 um.
+
+The coefficient store leaves the south-west corner of release 1.0 for the
+spine. It stands at the middle of the core height, beside the lane array and as
+far east as its hold strip and channel allow, with its pins facing the lanes.
+Its 16-bit coefficient register feeds the coefficient register of every lane in
+the next cycle, and its read address and tap index come from the scheduler in
+the spine. The coefficient register and the tap select are placed in the hold
+strip in front of the pins. From the south-west corner that broadcast would
+cross both bank columns and the spine and climb to lane 0 at the north edge.
 Beside the middle of the array it reaches the farthest strip, lane 0 at the
 north or lane 11 at the south, over half the array's height.
+
+The store's place costs the logic bands width. The spine must be 43.2 um wide
+for the store, while its logic (crossbar, scheduler and store logic, with the
+store's area spread over the core height) needs 30.3 um at the common density.
+The west band, the lane array and the east band therefore get 80.0% of the
+width that their cell area asks for, just inside the floorplan script's lower
+bound of 80%, where release 1.0 widened them by 2%. The rows north and south of
+the store hold no fixed cells, and global placement fills them from the
+neighbouring bands. In R15 the congestion estimate peaked in the channel
+between the store's hold strip and the lane array and in the gap between the
+second bank column and the store, and nothing overflowed outside the macros.
+
+**Lane strips and slice columns.** The lane array is divided into 12 strips of
+34 rows (9.18 um), lane 0 at the north, from y 3.24 to 113.40 um. The eight
+rows that remain are split between the north and south ends. Each strip holds
+the seven slice columns of the Floorplan section, and each column is moved east
+until it is clear of the tap cells (R15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - west edge (um)
+     - bits
+     - registers in 12 lanes
+   * - crossbar, older sample
+     - 122.526
+     - 16
+     - 192
+   * - crossbar, newer sample
+     - 127.062
+     - 16
+     - 192
+   * - operand, lower half of the window
+     - 130.194
+     - 16
+     - 192
+   * - operand, upper half of the window
+     - 133.326
+     - 16
+     - 192
+   * - pre-adder
+     - 139.428
+     - 17
+     - 204
+   * - product
+     - 153.252
+     - 33
+     - 396
+   * - accumulator
+     - 164.376
+     - 40
+     - 480
+
+The 1,848 slice registers are fixed on their sites before global placement.
+The slice report of R16 found every register of the routed layout on its site.
+
+**Pins.** Every pin has a slot of its own on the edge of release 1.0, and the
+slots follow the order of release 1.0 along each edge. That order is read from
+the routed layout of release 1.0 by ``scripts/pin_order.py`` into
+``flow/pin_order.txt``. The slots divide each group's range evenly, and the pin
+placer puts each pin on a track within its slot. The sample input takes the
+whole west edge, since the store no longer stands in the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - range along the edge (um)
+     - slot (um)
+     - layers used (R16)
+   * - sample input
+     - west
+     - 4.160 to 112.480
+     - 4.27
+     - M4, M6
+   * - SC-QAM output
+     - east
+     - 4.160 to 56.320
+     - 1.43
+     - M4, M6
+   * - OFDM output
+     - east
+     - 60.320 to 112.480
+     - 1.52
+     - M4, M6
+   * - register port and resets
+     - north
+     - 28.188 to 119.148
+     - 1.06
+     - M5, M7
+   * - clocks
+     - north
+     - 120.148 to 124.148
+     - 1.94
+     - M5
+   * - scan
+     - south
+     - 30.188 to 167.992
+     - 3.99
+     - M5, M7
+
+The placement check of R15 found all 210 pins on their planned edges and
+layers, each in its own slot and in the order of release 1.0. The routed layout
+of R16 keeps that order along every edge. The integration notes list the
+position of every pin.
+
+Clock tree
+~~~~~~~~~~
+
+The clock trees are built by the rules of the Clocks and resets section, with a
+``BUFx12f`` of its own at each of the seven memory clock pins. ``clk_dsp``
+reaches 10,011 registers and the seven memories, and ``clk_cfg`` 83 registers.
+``make l12-clock-report`` gave these figures, in ps, on the routed layout of
+R16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - insertion, least
+     - mean
+     - most
+     - skew
+   * - ``clk_dsp``, registers
+     - slow
+     - 217.7
+     - 234.8
+     - 249.0
+     - 31.3
+   * - ``clk_dsp``, memories
+     - slow
+     - 233.0
+     - 235.3
+     - 237.3
+     - 4.3
+   * - ``clk_cfg``, registers
+     - slow
+     - 112.2
+     - 130.0
+     - 133.6
+     - 21.3
+   * - ``clk_dsp``, registers
+     - fast
+     - 131.6
+     - 140.9
+     - 151.0
+     - 19.4
+   * - ``clk_dsp``, memories
+     - fast
+     - 140.3
+     - 142.2
+     - 143.6
+     - 3.4
+   * - ``clk_cfg``, registers
+     - fast
+     - 64.9
+     - 73.1
+     - 75.4
+     - 10.5
+
+The sign-off clock figures of R16 are given beside those of release 1.0 (R10).
+The latency is the mean ``clk_dsp`` arrival at the registers at the slow
+corner, and the port skew is the largest distance of a port register's clock
+from the mean arrival of its clock at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (R10)
+     - derivative (R16)
+   * - ``clk_dsp`` latency
+     - 204.4 ps
+     - 215.4 ps
+   * - ``clk_dsp`` skew
+     - 22.8 ps
+     - 23.8 ps
+   * - worst clock slew at TT (limit 60 ps)
+     - 25.3 ps
+     - 26.3 ps
+   * - port skew, ``clk_dsp``
+     - 10.3 ps
+     - 12.3 ps
+   * - port skew, ``clk_cfg``
+     - 5.6 ps (R13)
+     - 14.0 ps
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched as in the Test section, one clock gate at a time, with
+two settings of the derivative. Each ``clk_dsp`` chain starts and ends beside
+its own pins (``SCAN_ENDS``), and each ``scan_out`` is gated with
+``scan_mode`` (``SCAN_OUT_GATE``, see Scan output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (R16)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 3, 5, 7 to 14
+     - ``clk_dsp``
+     - 667
+     - inverted
+   * - 4, 6
+     - ``clk_dsp``
+     - 668
+     - true
+   * - 15
+     - ``clk_cfg``
+     - 79
+     - inverted
+
+The chains hold 10,086 scan flops. The eight flops of the reset and handshake
+synchronizers stay out of them, as in release 1.0.
+
+For the chain ends the stitching first places the design with every pin at the
+centre of its slot. For each ``clk_dsp`` chain it takes the flop nearest the
+``scan_in`` slot and the flop nearest the ``scan_out`` slot, choosing among the
+32 nearest the one whose functional nets stay shortest, and fixes both on the
+free site nearest the slot. The walk by clock gate and location of release 1.0
+is then cut into 15 pieces, and the pieces are matched to the chain ends by
+least total link length.
+
+``make l12-scan-ends`` measures each end against its placed pin and fails if
+the first or last flop of a ``clk_dsp`` chain lies more than 10 um from it.
+R16 measured, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - first flop to ``scan_in``
+     - last flop to ``scan_out``
+   * - 0 to 3
+     - 5.1, 2.6, 2.6, 6.4
+     - 2.4, 2.4, 2.2, 4.5
+   * - 4 to 7
+     - 9.4, 6.4, 2.6, 3.2
+     - 9.9, 2.4, 2.7, 2.4
+   * - 8 to 14
+     - 2.6 to 2.9
+     - 2.4
+   * - 15, ``clk_cfg``, exempt
+     - 123.4
+     - 127.2
+
+Chain 4's pins lie below bank 2 on the south edge, so its ends are the nearest flops west of the
+bank. Chain 15 is exempt from the limit. Its flops are those of the register
+port, which sits at the north edge, while its pins keep their place among the
+scan pins on the south edge. In release 1.0 the first flops lay up to 170 um
+from their pins (R15).
+
+In R16 the scan shift check shifted all 16 chains of the routed netlist without
+a wrong bit, and the ``scan-out-low`` check found every ``scan_out`` bit known
+and low after reset in functional mode.
+
+Power grid
+~~~~~~~~~~
+
+The power grid follows the rules of the Floorplan section unchanged, with the
+same layers, widths, pitches and five-row via stacks. On the derivative's die
+the supply pins are 15 ``VDD`` and 16 ``VSS`` straps on M9. The static IR drop
+is judged, as for release 1.0, on the power of the workload with 3 mW for each
+bank and 5 mW for the store. The memories' views are typical only, so the
+power and the drops below are estimates. R16 gave 67.6 mW on the workload,
+42.9 mW of it in the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop (R16)
+     - share of 0.70 V
+     - where
+   * - ``VDD``
+     - 7.53 mV
+     - 1.08%
+     - history bank 3, at the north edge of the second column
+   * - ``VSS``
+     - 7.05 mV
+     - 1.01%
+     - history bank 5, at the south edge of the second column
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 440 spare gates in 44 groups of ten, with the group's
+cells and tie cell of release 1.0. ``SPARE_GROUPS`` plans 41 groups, and the
+band grids round that count to 44 on this floorplan. The spine's grid leaves out
+the cells that the store covers, so its groups lie north and south of the
+store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - grid
+     - groups
+   * - west
+     - 2 by 7
+     - 14, groups 0 to 13
+   * - spine
+     - 3 by 7
+     - 12, groups 14 to 25
+   * - lane array
+     - 3 by 6
+     - 18, groups 26 to 43
+
+The spare check requires at least 1% of the standard cells. The spares were
+1.08% of the 40,791 placed cells in R15 and 1.03% of the 42,612 routed cells in
+R16.
+
+Timing
+~~~~~~
+
+The sign-off of R16 gave these slacks, in ps, over the register and port paths
+of each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - functional
+     - SS
+     - +58.2
+     - +22.5
+   * - functional
+     - TT
+     - +333.4
+     - +12.2
+   * - functional
+     - FF
+     - +379.7
+     - +5.1
+   * - shift
+     - SS
+     - +5,609.8
+     - +29.0
+   * - shift
+     - TT
+     - +5,681.0
+     - +15.8
+   * - shift
+     - FF
+     - +5,722.1
+     - +9.1
+
+The worst setup path is still the rotator's gain adder, from
+``u_rot.gain_y.sum[18]`` into ``u_rot.quotient_y[16]`` at +58.2 ps, which was
+also the path that bound release 1.0. The rotator has the west band to itself,
+and every net on the path is 2.2 fF or less. The path is therefore limited by
+the adder's carry, which ripples through 16 full-adder stages, not by wire. In
+the routed netlist the carry passes 15 ``FAx1`` cells and one ``OAI22`` gate.
+
+The worst hold path is ``cfg_wdata[16]`` into ``u_regs.hold_wdata[16]`` at the
+fast corner, +5.1 ps. It runs through the port's input buffer alone, and the
+figure counts the delay of the driver that the constraints assume at the port.
 
 Filter responses
 ----------------
