@@ -15,7 +15,9 @@ Every figure in these notes names the run that gave it. Release 1.1, the
 metal-only change on 1.0 that the section Release 1.1 describes, is commit
 8d80308 (runs R12 and R13). Release 1.0 is commit
 21413eb, and its release run R11 built the same routed layout as R10, byte for
-byte, so the figures of R10 are those of the release.
+byte, so the figures of R10 are those of the release. Release 1.2, the 12-lane
+derivative, has a layout and figures of its own, from runs R14 to R16, which
+the section Release 1.2 gives.
 
 .. list-table::
    :header-rows: 1
@@ -963,6 +965,592 @@ The figures of 1.1 are those of R12, which its release run R13 gave again:
    * - wire length
      - 290,449 um
      - 291,276 um
+
+Release 1.2
+-----------
+
+Release 1.2, named ``chz_l12``, is the channelizer at ``LANES`` = 12, with six
+history banks and two SC-QAM channels (see the specification, 12-lane
+derivative). It keeps the ports of release 1.0 with their names, directions and
+edges, the register addresses, the clocks, the resets, the constraints and the
+port budgets, and it is laid out on an outline of its own. The sections above
+hold for it except where this section gives other figures. Its ``ID`` reads
+0x43485A0C, and its ``scan_out`` is low while ``scan_mode`` is low, as in
+release 1.1. The cell is named ``chz`` in every view, as in release 1.0, so a
+top level reads the views of one release only.
+
+Its figures come from three runs on the derivative's own tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+   * - R14
+     - synthesis of the derivative on commit cf71ef2, and its outline
+   * - R15
+     - placement of commit 6f982ce, with the placement check and the scan-ends
+       check
+   * - R16
+     - the whole sign-off, ``make l12-signoff`` on commit 503aa07, which routed
+       the placement of R15 and ran the views, the views check, the clock report
+       and the project's own checks on the routed layout
+
+Outline
+~~~~~~~
+
+The die is 172.152 um east to west and 116.640 um north to south (20,079.81
+um2), against 183.654 by 123.120 um for release 1.0. The core is inset by
+2.16 um on every side, and the pins lie on the die edge. The sections Outline
+and orientation and Keep-outs hold for it as for release 1.0. The west and east
+edges also carry pins on M6, whose tracks are 0.064 um apart, so the origin's y
+must be a multiple of 8.64 um to put those pins on the top's M6 tracks as well.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every pin lies on the edge that it has in release 1.0, and the pins follow the
+order of release 1.0 along each edge. The placement check of R15 found all 210
+pins in that order, and ``scripts/pin_order.py`` reads the same order from the
+routed DEF of R16 as from that of release 1.0. The positions differ, because
+each pin has a slot of its own spread over its group's range (see the
+specification, 12-lane derivative, Outline and floorplan). The table is printed by ``make
+l12-pin-table`` from the routed DEF of R16, in the form of the section Pins. The
+pins on M6 are 0.032 um wide and reach 0.069 um into the die, as on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - edge
+     - layer
+     - position (um)
+     - pitch (um)
+     - order along the edge
+   * - ``scq_out_valid``
+     - output
+     - east
+     - M4
+     - 5.580
+     - 
+     - 
+   * - ``scq_out_tag[1:0]``
+     - output
+     - east
+     - M4, M6
+     - 7.056 to 8.556
+     - 1.500
+     - bit 0 first
+   * - ``scq_out_data[31:0]``
+     - output
+     - east
+     - M4, M6
+     - 10.000 to 55.696
+     - 
+     - bit 0 first
+   * - ``ofdm_out_valid``
+     - output
+     - east
+     - M4
+     - 61.164
+     - 
+     - 
+   * - ``ofdm_out_data[31:0]``
+     - output
+     - east
+     - M4, M6
+     - 62.224 to 110.988
+     - 
+     - bit 0 first
+   * - ``cfg_addr[11:0]``
+     - input
+     - north
+     - M5, M7
+     - 29.200 to 116.940
+     - 
+     - not in bit order
+   * - ``cfg_wdata[31:0]``
+     - input
+     - north
+     - M5, M7
+     - 30.352 to 105.516
+     - 
+     - not in bit order
+   * - ``cfg_rdata[31:0]``
+     - output
+     - north
+     - M5, M7
+     - 67.404 to 104.464
+     - 
+     - not in bit order
+   * - ``cfg_we``
+     - input
+     - north
+     - M7
+     - 89.872
+     - 
+     - 
+   * - ``rst_cfg_n``
+     - input
+     - north
+     - M7
+     - 110.096
+     - 
+     - 
+   * - ``cfg_req``
+     - input
+     - north
+     - M5
+     - 110.796
+     - 
+     - 
+   * - ``cfg_ack``
+     - output
+     - north
+     - M5
+     - 111.468
+     - 
+     - 
+   * - ``rst_dsp_n``
+     - input
+     - north
+     - M7
+     - 118.032
+     - 
+     - 
+   * - ``clk_cfg``
+     - input
+     - north
+     - M5
+     - 120.204
+     - 
+     - 
+   * - ``clk_dsp``
+     - input
+     - north
+     - M5
+     - 122.220
+     - 
+     - 
+   * - ``scan_in[15:0]``
+     - input
+     - south
+     - M5, M7
+     - 30.224 to 166.476
+     - 
+     - not in bit order
+   * - ``scan_out[15:0]``
+     - output
+     - south
+     - M5, M7
+     - 34.284 to 162.192
+     - 
+     - not in bit order
+   * - ``scan_en``
+     - input
+     - south
+     - M7
+     - 86.032
+     - 
+     - 
+   * - ``scan_mode``
+     - input
+     - south
+     - M5
+     - 86.988
+     - 
+     - 
+   * - ``smp_in_valid``
+     - input
+     - west
+     - M4
+     - 8.364
+     - 
+     - 
+   * - ``smp_in_data[23:0]``
+     - input
+     - west
+     - M4, M6
+     - 12.688 to 108.176
+     - 
+     - bit 0 first
+
+The sample input and both outputs are in bit order, bit 0 first, as in release
+1.0, but with a slot of 1.4 to 4.3 um for each pin rather than a pitch of
+0.096 um, so each group spans most of its range. The register-port and scan
+buses are not in bit order, and their bits follow one another along the edge
+as in release 1.0. Their positions are:
+
+``cfg_addr[11:0]`` by bit, position along its edge in um:
+
+0: 29.200 M7, 1: 49.452 M5, 2: 53.904 M7, 3: 50.576 M7, 4: 108.972 M5, 5: 107.820 M5, 6: 112.784 M7, 7: 106.668 M5, 8: 113.772 M5, 9: 114.704 M7, 10: 116.940 M5, 11: 115.788 M5
+
+``cfg_wdata[31:0]`` by bit, position along its edge in um:
+
+0: 81.996 M5, 1: 64.044 M5, 2: 55.056 M7, 3: 65.168 M7, 4: 62.892 M5, 5: 61.740 M5, 6: 60.688 M7, 7: 58.384 M7, 8: 105.516 M5, 9: 57.232 M7, 10: 66.252 M5, 11: 30.352 M7, 12: 31.404 M5, 13: 32.556 M5, 14: 33.708 M5, 15: 34.860 M5, 16: 35.984 M7, 17: 37.068 M5, 18: 38.220 M5, 19: 39.312 M7, 20: 40.464 M7, 21: 41.580 M5, 22: 42.640 M7, 23: 51.660 M5, 24: 48.300 M5, 25: 52.812 M5, 26: 59.536 M7, 27: 56.172 M5, 28: 43.792 M7, 29: 44.944 M7, 30: 45.996 M5, 31: 47.148 M5
+
+``cfg_rdata[31:0]`` by bit, position along its edge in um:
+
+0: 102.160 M7, 1: 93.228 M5, 2: 101.100 M5, 3: 90.924 M5, 4: 99.984 M7, 5: 92.076 M5, 6: 103.312 M7, 7: 96.588 M5, 8: 104.464 M7, 9: 98.832 M7, 10: 95.436 M5, 11: 84.240 M7, 12: 69.648 M7, 13: 87.568 M7, 14: 72.976 M7, 15: 83.148 M5, 16: 70.764 M5, 17: 75.280 M7, 18: 68.496 M7, 19: 74.128 M7, 20: 80.844 M5, 21: 77.484 M5, 22: 71.916 M5, 23: 78.636 M5, 24: 88.720 M7, 25: 97.740 M5, 26: 94.352 M7, 27: 85.392 M7, 28: 67.404 M5, 29: 79.760 M7, 30: 86.508 M5, 31: 76.332 M5
+
+``scan_in[15:0]`` by bit, position along its edge in um:
+
+0: 46.284 M5, 1: 117.804 M5, 2: 93.516 M5, 3: 70.572 M5, 4: 42.256 M7, 5: 30.224 M7, 6: 77.292 M5, 7: 49.740 M5, 8: 109.712 M7, 9: 97.548 M5, 10: 166.476 M5, 11: 125.868 M5, 12: 154.284 M5, 13: 150.252 M5, 14: 129.936 M7, 15: 62.508 M5
+
+``scan_out[15:0]`` by bit, position along its edge in um:
+
+0: 121.260 M5, 1: 101.388 M5, 2: 74.700 M5, 3: 54.540 M5, 4: 34.284 M5, 5: 81.132 M5, 6: 52.368 M7, 7: 113.552 M7, 8: 105.420 M5, 9: 162.192 M7, 10: 137.868 M5, 11: 141.900 M5, 12: 158.124 M5, 13: 133.776 M7, 14: 145.936 M7, 15: 66.576 M7
+
+Supplies and drop
+~~~~~~~~~~~~~~~~~
+
+The supply pins are the block's vertical M9 straps, with the widths, pitch and
+offsets of release 1.0, over the derivative's core height. The table is printed
+by the same ``make l12-pin-table`` from the routed DEF of R16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - first centre x (um)
+     - pitch (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 15
+     - 1.600
+     - 9.560
+     - 10.800
+     - 2.151 to 114.489
+   * - ``VSS``
+     - M9
+     - 16
+     - 1.600
+     - 4.160
+     - 10.800
+     - 2.151 to 114.489
+
+In R16 the block drew 67.6 mW on the testbench's workload at the typical
+corner, of which 42.9 mW in the memories and 0.9 mW of leakage, which is
+96.5 mA through each rail at 0.70 V. The static drop from the M9 pins to any
+cell was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop in the block (R16)
+     - share of the supply
+     - where
+     - left within 2% (14.0 mV)
+   * - ``VDD``
+     - 7.53 mV
+     - 1.08%
+     - history bank 3
+     - 6.47 mV
+   * - ``VSS``
+     - 7.05 mV
+     - 1.01%
+     - history bank 5
+     - 6.95 mV
+
+Where the 2% limit holds for the block and the top together, the top may drop
+at most 6.47 mV on ``VDD`` and 6.95 mV on ``VSS`` at the block's pins, at
+96.5 mA a rail. The memories' power is that of the kit's typical-only views with
+3 mW for each of the six banks and 5 mW for the store added, so the current and
+the drop are estimates, as for release 1.0.
+
+Clock trees
+~~~~~~~~~~~
+
+The clocks, their periods and uncertainties are those of release 1.0. Both
+clock pins sit on the north edge on M5, ``clk_cfg`` at x 120.204 um and
+``clk_dsp`` at x 122.220 um, above the west end of the lane array, where the
+block's clock trees start. ``make l12-clock-report`` gave these figures on the
+routed layout of R16, with the constraints' driver at each clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - sinks
+     - late arrival, least / mean / most (ps)
+     - early arrival, least (ps)
+     - skew (ps)
+   * - ``clk_dsp``, registers
+     - SS
+     - 10,011
+     - 217.7 / 234.8 / 249.0
+     - 184.5
+     - 31.3
+   * - ``clk_dsp``, memories
+     - SS
+     - 7
+     - 233.0 / 235.3 / 237.3
+     - 197.4
+     - 4.3
+   * - ``clk_cfg``, registers
+     - SS
+     - 83
+     - 112.2 / 130.0 / 133.6
+     - 96.1
+     - 21.3
+   * - ``clk_dsp``, registers
+     - FF
+     - 10,011
+     - 131.6 / 140.9 / 151.0
+     - 112.6
+     - 19.4
+   * - ``clk_dsp``, memories
+     - FF
+     - 7
+     - 140.3 / 142.2 / 143.6
+     - 120.5
+     - 3.4
+   * - ``clk_cfg``, registers
+     - FF
+     - 83
+     - 64.9 / 73.1 / 75.4
+     - 56.4
+     - 10.5
+
+In the sign-off timing of R16 the worst clock slew at TT was 26.3 ps (limit
+60 ps). The port registers lay within 12.3 ps of the mean arrival of
+``clk_dsp`` and within 14.0 ps of that of ``clk_cfg`` at SS.
+
+The port budgets count from the mean arrival at the registers, as for release
+1.0. The views give it, and the clock tree paths of the models, from the pin
+itself with no driver (R16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival at the registers (ps)
+     - clock tree path in the model, least to most (ps)
+     - shortest period in the model (ps)
+   * - ``clk_dsp``
+     - SS
+     - 203.3
+     - 185.3 to 223.1
+     - 942.1
+   * - ``clk_cfg``
+     - SS
+     - 91.9
+     - 75.0 to 99.0
+     - 565.6
+   * - ``clk_dsp``
+     - FF
+     - 124.7
+     - 113.4 to 137.0
+     - 524.7
+   * - ``clk_cfg``
+     - FF
+     - 55.8
+     - 48.1 to 59.7
+     - 347.2
+
+Port slacks
+~~~~~~~~~~~
+
+The port budgets, drivers and loads are those of the section Port timing. The
+views check of R16 read the models against them and passed. The slack of each
+group's worst port is given through the models and from the flow's own port
+files (``chz_ss_ports.txt``, ``chz_ff_ports.txt``), in ps. ``scan_in`` is
+shown with its hold in the functional mode alone, since the shift mode has no
+model, and ``scan_out`` has no arc (see Views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - corner
+     - setup slack, model / flow
+     - hold slack, model / flow
+   * - sample input
+     - SS
+     - 263.5 / 239.9
+     - 80.0 / 59.5
+   * - OFDM output
+     - SS
+     - 310.3 / 314.1
+     - 76.6 / 74.7
+   * - SC-QAM output
+     - SS
+     - 268.1 / 272.1
+     - 78.7 / 65.6
+   * - register port inputs
+     - SS
+     - 2,607.9 / 2,594.2
+     - 36.9 / 22.9
+   * - register port outputs
+     - SS
+     - 2,663.6 / 2,658.1
+     - 104.0 / 98.0
+   * - ``scan_in``, ``clk_dsp`` chains
+     - SS
+     -
+     - 84.2 / 66.0
+   * - ``scan_in``, ``clk_cfg`` chain
+     - SS
+     -
+     - 98.5 / 84.2
+   * - sample input
+     - FF
+     - 407.4 / 395.4
+     - 28.7 / 17.4
+   * - OFDM output
+     - FF
+     - 425.3 / 419.8
+     - 33.7 / 27.0
+   * - SC-QAM output
+     - FF
+     - 370.2 / 364.6
+     - 34.7 / 28.0
+   * - register port inputs
+     - FF
+     - 2,728.1 / 2,722.6
+     - 12.5 / 4.4
+   * - register port outputs
+     - FF
+     - 2,758.5 / 2,755.2
+     - 48.2 / 46.3
+   * - ``scan_in``, ``clk_dsp`` chains
+     - FF
+     -
+     - 31.6 / 20.7
+   * - ``scan_in``, ``clk_cfg`` chain
+     - FF
+     -
+     - 40.0 / 31.5
+
+The smallest margin at the ports is the hold of the register port's inputs at
+the fast corner, at ``cfg_wdata[16]``. It is also the block's worst hold in the
+sign-off of R16, +5.1 ps, against 4.4 ps in the flow's port file and 12.5 ps
+through the model. The figures count the delay of the assumed driver, so the
+top's path to these pins must take at least as long as that driver alone.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative has the 16 chains, the modes and the test ports of release 1.0.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the chain order view
+``chz_scan_chains.txt`` of the same run is handed over with the netlist. Its
+column ``scan_out_gate`` names ``scan_mode`` for every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (R16)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 3, 5, 7 to 14
+     - ``clk_dsp``
+     - 667
+     - inverted
+   * - 4, 6
+     - ``clk_dsp``
+     - 668
+     - true
+   * - 15
+     - ``clk_cfg``
+     - 79
+     - inverted
+
+Each ``scan_out`` port is driven by a buffer from an AND of the chain's last
+flop and ``scan_mode``, so it is low whenever ``scan_mode`` is low, from
+power-up and without a reset, and it follows the chain while ``scan_mode`` is
+high. The first and last flops of every ``clk_dsp`` chain lie within 10 um of
+their pins, while the flops of chain 15 sit by the register port on the north
+edge. In R16 the scan shift check shifted all 16 chains of the routed netlist
+without a wrong bit, and every ``scan_out`` bit was known and low after reset in
+functional mode.
+
+Spare groups
+~~~~~~~~~~~~
+
+The derivative carries 440 spare gates in 44 groups of ten, each group in one
+row with a tie-low cell of its own, with the cells, names and rules of the
+section Spare cells. They are 1.03% of the 42,612 cells of the routed layout of
+R16. The groups are spread over the logic bands in proportion to their row
+area, and the spine's groups lie north and south of the coefficient store:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x (um)
+     - groups
+     - grid
+   * - west
+     - 2.160 to 28.188
+     - 14, ``spare_0`` to ``spare_13``
+     - 2 by 7
+   * - spine
+     - 78.948 to 122.148
+     - 12, ``spare_14`` to ``spare_25``
+     - 3 by 7, without the cells that the store covers
+   * - lane array
+     - 122.148 to 169.290
+     - 18, ``spare_26`` to ``spare_43``
+     - 3 by 6
+
+``make l12-place-check`` in R15 and ``make l12-spare-cells`` (part of ``make
+l12-checks``) on the routed layout of R16 passed, with every group complete and
+its inputs on its own tie net.
+
+Views
+~~~~~
+
+``make l12-views`` builds the hand-off views of the derivative into
+``build/l12/work/views``, with the files of the section Hand-off views. The
+first line of the manifest reads ``release 1.2, the 12-lane derivative
+chz_l12``. ``make l12-views-check`` checks them as ``make views-check`` does for
+release 1.0, and it passed in R16. As for release 1.1, the functional
+constraints drop the setup exception to ``scan_out``, and the timing models
+carry no arc on ``scan_out``, ``scan_en`` or ``scan_mode``. The top should read
+``scan_out`` as a constant in functional mode and time it only in shift mode,
+with the constraints of ``chz_shift.sdc``.
+
+The block's own figures are given beside those of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (R10)
+     - release 1.2 (R16)
+   * - die
+     - 183.654 x 123.120 um
+     - 172.152 x 116.640 um
+   * - setup slack at SS, functional / shift
+     - +65.1 / +5,496 ps
+     - +58.2 / +5,610 ps
+   * - hold slack at SS / TT / FF
+     - +18.0 / +9.5 / +5.8 ps
+     - +22.5 / +12.2 / +5.1 ps
+   * - clock insertion and skew of ``clk_dsp`` at SS, clock slew at TT
+     - 204.4 ps, 22.8 ps, 25.3 ps
+     - 215.4 ps, 23.8 ps, 26.3 ps
+   * - port skew
+     - 10.3 ps
+     - 14.0 ps
+   * - static IR drop, VDD / VSS
+     - 1.09% / 1.08%
+     - 1.08% / 1.01%
+   * - power on the workload
+     - 76.9 mW
+     - 67.6 mW
+   * - wire length
+     - 290,449 um
+     - 271,487 um
 
 Estimates
 ---------
