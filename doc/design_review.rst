@@ -7,8 +7,8 @@ second review of the plan and the requirements followed, with cases found by
 reading alone. Each finding below has its failing case, its severity, the fix
 that is now in the specification, and the test or run that covers it. The state
 column gives the outcome of that test or run, with the run record that shows
-it. Runs R1 to R10 are recorded in the run table, and R10 is the whole sign-off
-of the final layout.
+it. The runs are recorded in the run table. R10 is the whole sign-off of the
+layout of release 1.0, and R16 that of the 12-lane derivative.
 
 First review
 ------------
@@ -242,11 +242,16 @@ Each change is checked against the findings above that it touches.
        over every slot and over swaps split at odd and even outputs, and fails
        in every OFDM batch with ``--even-slots``. The bench runs ``swap_odd``
        and ``swap_even`` on the 12-lane vectors, and its ``ID`` reads expect
-       0x43485A0C. DR-2 and DR-4: channel offsets 0 and 1 and an L1 offset of
-       3, in the same model checks.
-       DR-9, DR-10 and DR-11: strips, bands and the store's place follow from
-       the derivative's outline, covered by the floorplan check, the slice
-       report and the global route overflow of its layout. DR-8: the
-       synchronizers stay out of the chains, covered by the ``scan-out-low``
-       check and the crossing check in both modes in ``make l12-signoff``
-     - passes (model); bench and layout open
+       0x43485A0C. In R16 all ten bench runs passed on the RTL, and on the
+       synthesized and routed netlists from four starting states. DR-2 and
+       DR-4: channel offsets 0 and 1 and an L1 offset of 3, in the same model
+       checks and the ``workload`` run. DR-9, DR-10 and DR-11: strips, bands
+       and the store's place follow from the derivative's outline. In R16 the
+       floorplan check passed at a utilization of 56.15%, the slice report
+       found all 1,848 slice registers on their sites, the global route ended
+       with three edges over their adjusted capacity and free tracks on each,
+       and the router left no violation. DR-8: the floorplan check found no
+       chain that mixes clocks or holds a synchronizer, the crossing check
+       passed in the functional mode, and ``scan-out-low`` found every
+       ``scan_out`` bit low in functional mode, all in ``make l12-signoff``
+     - passes (model, R16)
