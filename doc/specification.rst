@@ -1639,6 +1639,9 @@ also the path that bound release 1.0. The rotator has the west band to itself,
 and every net on the path is 2.2 fF or less. The path is therefore limited by
 the adder's carry, which ripples through 16 full-adder stages, not by wire. In
 the routed netlist the carry passes 15 ``FAx1`` cells and one ``OAI22`` gate.
+The launch flop's clock also arrives about 27 ps after the capture flop's, net
+of the common path, since the two lie behind the clock gates of successive
+rotator stages.
 
 The worst hold path is ``cfg_wdata[16]`` into ``u_regs.hold_wdata[16]`` at the
 fast corner, +5.1 ps. It runs through the port's input buffer alone, and the
