@@ -1529,10 +1529,10 @@ R16 measured, in um:
      - 123.4
      - 127.2
 
-Chain 4's pins lie below bank 2 on the south edge, so its ends are the nearest flops west of the
-bank. Chain 15 is exempt from the limit. Its flops are those of the register
-port, which sits at the north edge, while its pins keep their place among the
-scan pins on the south edge. In release 1.0 the first flops lay up to 170 um
+Chain 4's pins lie below bank 2 on the south edge, so its ends are the nearest
+flops west of the bank. Chain 15 is exempt from the limit. Its flops are those
+of the register port, which sits at the north edge, while its pins keep their
+place among the scan pins on the south edge. In release 1.0 the first flops lay up to 170 um
 from their pins (R15).
 
 In R16 the scan shift check shifted all 16 chains of the routed netlist without
