@@ -91,7 +91,8 @@ First review
        synchronizer, which then fails the crossing check.
      - minor
      - Reset and handshake synchronizer flops are kept out of the chains.
-     - sign-off crossing check in both modes; the floorplan and scan check
+     - sign-off crossing check, which searches the functional mode (the shift
+       mode only shifts the chains); the floorplan and scan check
      - passes (R10)
    * - DR-9
      - A 40-bit register at one bit a row needs 40 rows, more than a lane strip
@@ -194,7 +195,7 @@ Each change is checked against the findings above that it touches.
      - hold buffers on scan links across clock leaves (run R7)
      - DR-8: no chain may end on a synchronizer; the synchronizers stay out
        of the chains, checked by the floorplan and scan check and the
-       crossing check in both modes
+       crossing check, which searches the functional mode
      - passes (R10)
    * - A leaf buffer of its own for each memory clock pin
      - the memory pins loaded register leaves to 55 ps of slew (run R7)
@@ -224,7 +225,8 @@ Each change is checked against the findings above that it touches.
        0x000 changes. Covered by the ``scan-out-low`` check on the routed
        netlist of the change, the patched bench, whose ``ID`` reads expect
        revision 1, and the sign-off of the change with scan shift, the
-       crossing check in both modes and equivalence against the patched RTL
+       crossing check, which searches the functional mode, and equivalence
+       against the patched RTL
      - passes (R12, R13)
    * - Release 1.2, the 12-lane derivative: the same RTL at ``LANES`` = 12
        with six banks and two SC-QAM channels, on an outline of its own with

@@ -148,7 +148,7 @@ The worst setup paths are in the rotator: ``u_rot.iteration[14].x[20]`` at
 +66.9 ps, then the gain adder into ``u_rot.quotient_y[16]`` at +76.7 ps, which
 was the worst path of release 1.0. The rotator now sits in the west band alone
 and its gain stage is compact, with nets of 3 fF or less, so the path is set by
-its 16 full adders in ripple, not by wire. The worst hold paths are the
+its ripple of full adders, not by wire. The worst hold paths are the
 ``scan_in`` ports into their first flops, which now lie beside their pins and
 get their hold buffers after the clock tree.
 

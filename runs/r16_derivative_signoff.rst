@@ -98,7 +98,7 @@ Figures
 
 The worst setup path is still the rotator's gain adder, from
 ``u_rot.gain_y.sum[18]`` to ``u_rot.quotient_y[16]``, at +58.2 ps. Its data
-arrives after 16 full adders in ripple with nets under 2 fF, and its launch
+arrives after a ripple of 15 full adders and an OAI22, with nets under 2 fF, and its launch
 flop's clock gate sits one leaf later than the capture flop's, which costs
 about 27 ps of skew. The rotator's RTL and the synthesis settings are frozen,
 so the path stays, with the margin above. The worst hold path at FF is the
