@@ -254,9 +254,9 @@ Not checked
   build/flow/reports/asap7/chz/eco/masks.txt ...``). The other 19 were not
   checked by the deck: 4,0 5,0 5,1 5,4 5,5 5,8 7,1 8,2 9,0 10,0 10,1 11,1
   12,0 12,1 12,3 13,0 13,4 16,0 16,8 (column, row from the south-west corner).
-  Nine of them lie on the south edge, where the draws rarely fall. The
-  router's own check and the sign-off routing check passed over the whole
-  layout.
+  Seven of them lie in the south row of windows. The router's own check and
+  the sign-off routing check passed over the whole layout. Seeds 8 to 15 later
+  reached nine of the 19 (run record R18).
 - Two more stock-rule markers (23,132 against 23,130) are not judged.
 - ``scan_out``'s new gates are not compared by equivalence, which holds
   ``scan_mode`` at 0; the scan shift and ``scan_out`` checks cover them.
