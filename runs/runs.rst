@@ -198,3 +198,26 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 7,272.6
      - r16_derivative_signoff
+   * - R17
+     - b438af2 (release 1.2)
+     - 14, 12
+     - release run of all three releases from a clean clone, SIGNOFF PASS for
+       each with the release bars
+     - +65.1, +58.2
+     - 0
+     - +18.0 / +5.8, +22.5 / +5.1
+     - 0 router violations
+     - 0
+     - 8,247, 7,272.6
+     - r17_release
+   * - R18
+     - cf71ef2 and the layouts of R13 and R16
+     - 14, 12
+     - further DRC draws on the layouts of 1.1 and 1.2
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - r18_drc_draws
