@@ -255,5 +255,6 @@ Each change is checked against the findings above that it touches.
        and the router left no violation. DR-8: the floorplan check found no
        chain that mixes clocks or holds a synchronizer, the crossing check
        passed in the functional mode, and ``scan-out-low`` found every
-       ``scan_out`` bit low in functional mode, all in ``make l12-signoff``
-     - passes (model, R16)
+       ``scan_out`` bit low in functional mode, all in ``make l12-signoff``,
+       and again in the release run R17
+     - passes (model, R16, R17)
