@@ -979,7 +979,7 @@ hold for it except where this section gives other figures. Its ``ID`` reads
 release 1.1. The cell is named ``chz`` in every view, as in release 1.0, so a
 top level reads the views of one release only.
 
-Its figures come from three runs on the derivative's own tree:
+Its figures come from these runs on the derivative's own tree:
 
 .. list-table::
    :header-rows: 1
@@ -995,6 +995,9 @@ Its figures come from three runs on the derivative's own tree:
      - the whole sign-off, ``make l12-signoff`` on commit 503aa07, which routed
        the placement of R15 and ran the views, the views check, the clock report
        and the project's own checks on the routed layout
+   * - R17
+     - the release run of commit b438af2 from a clean clone, which rebuilt the
+       layout of R16 byte for byte and signed it off with the release bars
 
 Outline
 ~~~~~~~
