@@ -11,10 +11,10 @@ places each drawn clip on the window grid and counts the windows reached.
 Release 1.1
 -----------
 
-Seeds 8 to 15 ran on the changed layout of R12 as R13 rebuilt it (the DEF
+Seeds 8 to 18 ran on the changed layout of R12 as R13 rebuilt it (the DEF
 equal to R12's byte for byte, the GDS equal but for its date fields), two at a
-time, from commit cf71ef2 of the configuration ``signoff/chz_eco.toml``. Every
-draw passed with no marker in a judged rule.
+time, with the configuration ``signoff/chz_eco.toml`` of commit cf71ef2, which
+is that of release 1.1. Every draw passed with no marker in a judged rule.
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +59,25 @@ draw passed with no marker in a judged rule.
      - 3 of 3 items passed, 1181 s
      - none
      - 60
+   * - 16
+     - 3 of 3 items passed, 1153 s
+     - none
+     -
+   * - 17
+     - 3 of 3 items passed, 1165 s
+     - 4,0 13,0
+     - 62
+   * - 18
+     - 3 of 3 items passed, 1173 s
+     - none
+     - 62
 
-The draws reached 60 of the 70 windows that hold a changed shape, and 199 of
+The draws reached 62 of the 70 windows that hold a changed shape, and 205 of
 the die's 247. A seed draws the same windows on the layouts of 1.0 and 1.1,
 and every window that 1.1 still lacks is one of the 53 that R10 left undrawn
-on 1.0. The draws were stopped after two seeds in a row added none, at the
-time set for them. These ten windows hold changed shapes that the deck has not
-checked (column, row from the south-west corner):
+on 1.0. The draws were stopped at the time set for them, after seed 18 added
+none. These eight windows hold changed shapes that the deck has not checked
+(column, row from the south-west corner):
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +106,6 @@ checked (column, row from the south-west corner):
    * - 10,1
      - filler rows, 5 cells
      - M1 to M3
-   * - 4,0
-     - logic, 118 cells
-     - M3, V3, M4
-   * - 13,0
-     - logic over 25%, filler, 4 scan pins
-     - M1 to M5
    * - 16,8
      - logic, 246 cells
      - one M3 piece
@@ -107,8 +113,84 @@ checked (column, row from the south-west corner):
 The draws favour windows with many signal wires. Windows over a memory carry
 only the wires that cross it, and filler rows few, so each draw picks them with
 a chance of a few percent, and reaching all four memory windows and all three
-filler windows would take on the order of a hundred more draws. The three logic
-windows were missed by chance and would likely be reached within about ten to
-fifteen more draws. None of the ten is out of reach in principle, and none was
-checked here. The router's own check and the sign-off routing check cover the
+filler windows would take on the order of a hundred more draws. The logic
+window 16,8 was missed by chance, as 4,0 and 13,0 were until seed 17. None of
+the eight is out of reach in principle, and none was checked here. The router's own check and the sign-off routing check cover the
 whole layout, as in R12.
+
+Release 1.2
+-----------
+
+Seeds 2 to 10 ran on the derivative's routed layout of R16, which R17 rebuilt
+byte for byte, with ``signoff/chz_l12.toml`` from the derivative's tree at
+commit b438af2, the first five one at a time and the last four together.
+Every draw passed with no marker in a judged rule (18,563 to 21,250 markers a
+draw in the 14 stock rules, which are not judged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - drc check
+     - windows reached, of 216
+   * - R16 (and R17)
+     - 3 of 3 items passed, 1074 s
+     - 44
+   * - seed 2
+     - 3 of 3 items passed, 1168 s
+     - 75
+   * - seed 3
+     - 3 of 3 items passed, 1144 s
+     - 101
+   * - seed 4
+     - 3 of 3 items passed, 1013 s
+     - 114
+   * - seed 5
+     - 3 of 3 items passed, 997 s
+     - 128
+   * - seed 6
+     - 3 of 3 items passed, 812 s
+     - 140
+   * - seed 7
+     - 3 of 3 items passed, 1033 s
+     - 148
+   * - seed 8
+     - 3 of 3 items passed, 1130 s
+     - 154
+   * - seed 9
+     - 3 of 3 items passed, 1099 s
+     - 159
+   * - seed 10
+     - 3 of 3 items passed, 1066 s
+     - 162
+
+The draws reached 162 of the 216 windows and were stopped at the time set for
+them, while each draw still added a few. The draws favour windows with logic
+cells, as on release 1.0, and the 54 windows that no draw reached fall in three
+groups. None of them was checked by the deck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - windows
+     - contents
+   * - over a memory
+     - 3,0 3,5 3,6 3,10 3,11 4,0 4,1 4,5 4,6 4,10 6,0 6,1 6,5 6,6 6,10
+       9,4 9,5 9,6 9,7 10,4 10,5 10,6 10,7 11,5 11,6 11,7
+     - a bank or the store over most of the window, with its straps, a few
+       crossing wires and at most about 100 cells beside it; the draws seldom
+       or never pick such a window
+   * - on the die's edge
+     - 0,0 0,1 0,11 1,0 1,11 2,0 2,11 5,0 7,11 8,0 9,0 10,0 11,0 11,11 12,0
+       12,11
+     - the core margin, pins, fill and decap, and 0 to 133 cells
+   * - inside the die
+     - 1,10 2,1 2,8 3,2 5,10 7,1 8,10 9,9 9,10 10,8 11,1 14,1
+     - mostly fill (2,1 8,10 9,10 11,1), sparse logic or logic beside a memory
+       (2,8 3,2 5,10 7,1 9,9 10,8), and two dense logic windows missed by
+       chance (1,10 14,1)
+
+Each draw took 14 to 20 minutes on 3 threads. Further draws would reach the
+dense and sparse logic windows in time, but the windows over the memories
+and the empty corners carry too few cells to be drawn.
