@@ -25,7 +25,6 @@ tree, and then the project's own checks on the routed layout. The command took
            note: control: 90.0% by the design's own bench alone, which is what binds at a release
    PASS  ir           2 of 2 items passed, 1227 s
    PASS  goals        5 of 5 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS chz_l12: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    PASS place-check
@@ -39,8 +38,8 @@ tree, and then the project's own checks on the routed layout. The command took
 
 The command runs from the derivative's tree, whose ``tests/cases`` hold the
 12-lane cases, because the locked bench reads its cases from ``tests/cases``
-at the root it runs from. That root has no ``../shared``, so the lock check
-reads N/A there. The same run of ``make signoff`` compares the lock from the
+at the root it runs from. No copy of the locked files lies beside that root, so
+the lock check reads N/A there. The same run of ``make signoff`` compares the lock from the
 project's root in the sign-off of release 1.0, with the same testbench and
 limits files.
 

@@ -45,7 +45,6 @@ release bars, in 74 minutes with the sign-off command on 12 threads:
    PASS eco-paths
    PASS eco-masks
    PASS eco-picture
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS chz_l12: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
