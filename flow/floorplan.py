@@ -163,6 +163,57 @@ def plan_pin_slots(pins, order, ports, path):
     return {name: slots[name] for name in names}
 
 
+def read_pin_places(path, die):
+    places = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if words[0] == "die":
+            if any(abs(float(value) - want) > 0.0005 for value, want in zip(words[1:], die)) or len(words) != 5:
+                sys.exit(f"floorplan: {path} was written for the die {' '.join(words[1:])}, this one is {die}")
+            continue
+        if len(words) != 6 or words[1] not in sum(PIN_LAYERS.values(), []):
+            sys.exit(f"floorplan: {path} line {number} is not a port, a pin layer and a box: {line}")
+        x0, y0, x1, y1 = (float(value) for value in words[2:])
+        if x0 <= die[0]:
+            edge, position = "left", (y0 + y1) / 2
+        elif x1 >= die[2]:
+            edge, position = "right", (y0 + y1) / 2
+        elif y0 <= die[1]:
+            edge, position = "bottom", (x0 + x1) / 2
+        elif y1 >= die[3]:
+            edge, position = "top", (x0 + x1) / 2
+        else:
+            sys.exit(f"floorplan: {path} puts {words[0]} on no edge of the die")
+        if words[1] not in PIN_LAYERS[edge]:
+            sys.exit(f"floorplan: {path} puts {words[0]} on {words[1]} on the {edge} edge")
+        places[words[0]] = (edge, round(position, 4))
+    return places
+
+
+# each pin's slot is its own place, and each group's range spans its pins
+def pin_slots_from_places(pins, places, ports, path):
+    missing = sorted(set(ports) - set(places))
+    unknown = sorted(set(places) - set(ports))
+    if missing or unknown:
+        sys.exit(f"floorplan: {path} misses {' '.join(missing[:4])} and names {' '.join(unknown[:4])}, "
+                 f"which the netlist lacks")
+    group_of = {base: group for group, entry in pins.items() for base in entry["ports"]}
+    spans = {}
+    for name, (edge, position) in places.items():
+        group = group_of.get(name.split("[")[0])
+        if group is None:
+            sys.exit(f"floorplan: port {name} belongs to no pin group")
+        if pins[group]["edge"] != edge:
+            sys.exit(f"floorplan: {path} puts {name} on the {edge} edge, its group {group} is on the {pins[group]['edge']}")
+        low, high = spans.get(group, (position, position))
+        spans[group] = (min(low, position), max(high, position))
+    for group, (low, high) in spans.items():
+        pins[group]["range"] = [low, high]
+    return {name: {"edge": edge, "range": [position, position]} for name, (edge, position) in sorted(places.items())}
+
+
 def unit_of(name):
     first = name.split(".")[0]
     if re.match(r"^\w+\[\d+\]$", first) and ".u_lane." in name:
@@ -280,6 +331,13 @@ def main():
     rows = ROW_STEP * round(math.sqrt(core_area / ASPECT) / row_h / ROW_STEP)
     core_h = round(rows * row_h, 4)
     core_w = snap(core_area / core_h, site_w)
+    # a layout that replaces a released one keeps its core
+    fixed_core = read_setting(args.config, "FLOORPLAN_CORE", [])
+    if fixed_core:
+        core_w, core_h = (float(value) for value in fixed_core)
+        rows = round(core_h / row_h)
+        if abs(rows * row_h - core_h) > 1e-6 or rows % ROW_STEP or abs(snap(core_w, site_w) - core_w) > 1e-6:
+            sys.exit(f"floorplan: FLOORPLAN_CORE {core_w} x {core_h} um is off the row and site grid")
     taps = round(2 * rows + macro_rows + rows * core_w / (4 * TAP_DISTANCE))
     tap_area = taps * tap_w * tap_h
     utilization = (cell_area + tap_area + macro_area) / (core_w * core_h)
@@ -383,6 +441,12 @@ def main():
         order_path = setting_path(args.config, pin_order[0])
         slots = plan_pin_slots(pins, read_pin_order(order_path), read_ports(args.netlist), order_path)
 
+    # or every pin at the place of a released layout, each group spanning its own pins
+    pin_places = read_setting(args.config, "PIN_PLACES", [])
+    if pin_places:
+        places_path = setting_path(args.config, pin_places[0])
+        slots = pin_slots_from_places(pins, read_pin_places(places_path, die), read_ports(args.netlist), places_path)
+
     plan = {
         "lanes": args.lanes,
         "banks": banks,
@@ -407,8 +471,11 @@ def main():
         "pin_layers": PIN_LAYERS,
         "store": {"band": store_band, "origin": store_origin, "orientation": "MY"},
     }
-    if slots:
+    if pin_order:
         plan["pin_order"] = str(order_path)
+    if pin_places:
+        plan["pin_places"] = str(places_path)
+    if slots:
         plan["pin_slots"] = slots
 
     out = Path(args.out)
@@ -448,7 +515,7 @@ def main():
         print(f"floorplan: {band:8s} {left:8.3f} to {right:8.3f} um, {right - left:7.3f} wide")
     print(f"floorplan: coefficient store in the {store_band} band at {store_origin[0]:.3f}, {store_origin[1]:.3f} um")
     if slots:
-        print(f"floorplan: {len(slots)} pin slots in the order of {order_path}")
+        print(f"floorplan: {len(slots)} pin slots in the order of {places_path if pin_places else order_path}")
 
 
 if __name__ == "__main__":

@@ -27,7 +27,8 @@ $(FLOW_WORK)/settings.sha: FORCE
 
 # floorplan regions from the netlist
 $(FLOW_PLAN)/floorplan.mk $(FLOW_PLAN)/floorplan.tcl $(FLOW_PLAN)/floorplan.json &: \
-    $(FLOW_NETLIST) $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pin_order.txt
+    $(FLOW_NETLIST) $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pin_order.txt \
+    $(FLOW_ROOT)/flow/pin_places.txt
 	python3 $(FLOW_ROOT)/flow/floorplan.py --netlist $(FLOW_NETLIST) --lanes $(LANES) \
 	  --config $(FLOW_ROOT)/flow/config.mk $(addprefix --lef ,$(FLOW_LEFS)) --out $(FLOW_PLAN)
 

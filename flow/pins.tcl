@@ -20,7 +20,31 @@ proc ports_in_bit_order {args} {
 }
 
 set slots [array names ::floorplan pin,*]
-if {[llength $slots]} {
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+  # every pin on the layer, at the place and of the size of a released layout
+  set source [open $::env(PIN_PLACES)]
+  set lines [split [read $source] "\n"]
+  close $source
+  set die [[ord::get_db_block] getDieArea]
+  set die_um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "die"} {
+      foreach want [lrange $words 1 end] have $die_um {
+        if {abs($want - $have) > 0.0005} {
+          utl::error FLW 941 "the die is $die_um um, and $::env(PIN_PLACES) was written for [lrange $words 1 end]"
+        }
+      }
+      continue
+    }
+    lassign $words name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+} elseif {[llength $slots]} {
   # each pin in its own slot, the slots in the order of a given layout
   foreach key [lsort -dictionary $slots] {
     set_io_pin_constraint -region $::floorplan($key) -pin_names [list [string range $key 4 end]]

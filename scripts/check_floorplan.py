@@ -519,7 +519,7 @@ def main():
     check_pins(check, plan, placed)
     if order is not None:
         check_pin_order(check, order, placed, order_path)
-    if settings.get("PIN_ORDER"):
+    if settings.get("PIN_ORDER") or settings.get("PIN_PLACES"):
         check_pin_slots(check, plan, placed)
     check_layers(check, settings, placed)
     check_chains(check, settings, placed, masters)

@@ -18,14 +18,15 @@ def read_pins(path):
         match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+\S+(.*)", statement, re.S)
         if not match or re.search(r"\+\s+USE\s+(POWER|GROUND)", statement):
             continue
-        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        shape = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         if not shape or not place:
             sys.exit(f"pin order: {match.group(1)} is not placed in {path}")
-        x0, y0, x1, y1 = (int(value) for value in shape.groups())
+        layer = shape.group(1)
+        x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
         x, y = int(place.group(1)), int(place.group(2))
         box = ((x + x0) / units, (y + y0) / units, (x + x1) / units, (y + y1) / units)
-        pins.append((match.group(1), box))
+        pins.append((match.group(1), box, layer))
     return die, pins
 
 
@@ -45,11 +46,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the layout to follow")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--places", help="also write each pin's layer and box, for a layout that keeps them")
     args = parser.parse_args()
 
     die, pins = read_pins(args.def_path)
     edges = {edge: [] for edge in EDGES}
-    for name, box in pins:
+    for name, box, _ in pins:
         edge, position = edge_of(box, die)
         if edge is None:
             sys.exit(f"pin order: {name} is on no edge of the die")
@@ -65,6 +67,11 @@ def main():
                 sys.exit(f"pin order: {first_name} and {second_name} share {first:.3f} um on the {edge} edge")
         lines.extend(f"{edge} {name}" for _, name in places)
     Path(args.out).write_text("\n".join(lines) + "\n")
+    if args.places:
+        rows = [f"# pin layers and boxes in um, written by scripts/pin_order.py from {args.def_path}",
+                f"die {' '.join(f'{value:g}' for value in die)}"]
+        rows.extend(f"{name} {layer} {' '.join(f'{value:g}' for value in box)}" for name, box, layer in pins)
+        Path(args.places).write_text("\n".join(rows) + "\n")
     print(f"pin order: {len(pins)} pins, " + ", ".join(f"{len(edges[e])} on the {e} edge" for e in EDGES))
     return 0
 
