@@ -22,6 +22,12 @@ foreach cell [get_cells -hierarchical *] {
     if {$net eq "NULL"} {
       continue
     }
+    # a memory behind a clock gate of its own keeps its pin on the gate's net, and the gate
+    # joins the register tree as one of its sinks
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     lappend ::memory_clock_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
