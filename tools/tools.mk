@@ -11,7 +11,7 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl out $(1) lanes "$(2)" kit $(KIT) sdc $(F
 	> $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
 
 # place and route: the flow's make call runs OpenROAD's commands on laypnr
-PNR_ENV = OPENROAD_EXE=$(or $(LAYPNR),laypnr-not-found)
+PNR_ENV = OPENROAD_EXE=$(or $(LAYPNR),laypnr-not-found) PNR_SETTINGS=$(abspath tools/pnr_settings.tcl)
 
 # timing repair on the routed database pads only the ends that miss hold, not every end
 # near the margin
