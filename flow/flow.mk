@@ -8,6 +8,7 @@ FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS := $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(FLOW_KIT)/lef/fakeram7_128x64.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef
 FLOW_FLOORPLAN_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_swap.tcl macros.tcl pdn.tcl) \
+  $(FLOW_ROOT)/tools/pnr_settings.tcl \
   $(FLOW_WORK)/settings.sha
 FLOW_PLACE_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl spares.tcl)
 LANES ?= 12

@@ -65,3 +65,9 @@ if {[llength $unswappable]} {
 # flops made anew have lost the timing exceptions that named them, so the constraints are
 # read again before the floorplan writes them out.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+
+# settings of the place-and-route tool itself, which the tools keep, stored in the design for
+# the stages that follow
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
