@@ -8,6 +8,16 @@ DERIVATIVE_PATCH := derivative/lanes12.patch
 DERIVATIVE_DIR := build/l12
 DERIVATIVE_TREE := $(DERIVATIVE_DIR)/tree
 
+# the low-power layout of release 1.3 is the 14-lane block built again from a patch, with its
+# power recovered, in a tree of its own in the same way. it replaces release 1.0 at the top, so
+# its own checks compare it with 1.0's routed layout.
+LOWPOWER_NAME := chz_lp
+LOWPOWER_LANES := 14
+LOWPOWER_RELEASE := 1.3
+LOWPOWER_PATCH := derivative/lowpower.patch
+LOWPOWER_DIR := build/lp
+LOWPOWER_TREE := $(LOWPOWER_DIR)/tree
+
 ifeq ($(wildcard derivative.txt),)
 
 # the project's root
@@ -26,12 +36,35 @@ l12-signoff: l12-tree
 l12-function: l12-tree
 	@$(MAKE) --no-print-directory -C $(DERIVATIVE_TREE) derivative-function
 
+.PHONY: lp-tree lp-signoff lp-function
+lp-tree:
+	@python3 scripts/derivative_tree.py --root . --patch $(LOWPOWER_PATCH) --lanes $(LOWPOWER_LANES) \
+	  --name $(LOWPOWER_NAME) --tree $(LOWPOWER_TREE)
+
+# release 1.0's routed layout, which the low-power layout must replace unchanged at the top
+LOWPOWER_REFERENCE = DROP_IN_DEF=$(abspath $(FLOW_RESULTS)/6_final.def)
+
+# make lp-TARGET makes TARGET in the low-power layout's tree, for example lp-place or lp-views
+lp-%: lp-tree
+	@$(MAKE) --no-print-directory -C $(LOWPOWER_TREE) $* $(LOWPOWER_REFERENCE)
+
+lp-signoff: lp-tree $(FLOW_RESULTS)/6_final.def
+	@$(MAKE) --no-print-directory -C $(LOWPOWER_TREE) derivative-signoff $(LOWPOWER_REFERENCE)
+
+lp-function: lp-tree
+	@$(MAKE) --no-print-directory -C $(LOWPOWER_TREE) derivative-function
+
 else
 
 # the derivative's tree
 DERIVATIVE_MARK := $(shell cat derivative.txt)
-VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
 VIEWS_COMMIT = $(word 3,$(DERIVATIVE_MARK))
+ifeq ($(word 1,$(DERIVATIVE_MARK)),$(LOWPOWER_NAME))
+DERIVATIVE_NAME := $(LOWPOWER_NAME)
+VIEWS_TITLE = release $(LOWPOWER_RELEASE), the low-power layout $(LOWPOWER_NAME) of the 14-lane block
+else
+VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
+endif
 
 # scan_out is held low in functional mode from the first layout, so the functional models carry
 # no arc on it
@@ -59,7 +92,19 @@ derivative-function:
 # whole sign-off: layout and views, the sign-off command, then the project's own checks on the
 # routed layout. every step runs, and the target fails if any failed. the locked bench drives no
 # short bursts and no address of the absent third channel, so replay and channel-regs cover them.
+ifeq ($(DERIVATIVE_NAME),$(LOWPOWER_NAME))
+DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends drop-in
+else
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends channel-regs replay
+endif
+
+# outline, signal pins and supply straps against release 1.0's routed layout, which the root's
+# make names
+DROP_IN_DEF ?=
+
+.PHONY: drop-in
+drop-in: $(CHECK_LAYOUT)/chz.def FORCE
+	@python3 scripts/drop_in.py --reference "$(DROP_IN_DEF)" --def $(CHECK_LAYOUT)/chz.def
 
 derivative-signoff: gds views
 	@mkdir -p build/logs; failed=0; \
