@@ -49,10 +49,14 @@ set columns [list \
   [list $::floorplan(column0_lx) [lrange $banks 0 [expr {$::floorplan(first_column_banks) - 1}]]] \
   [list $::floorplan(column1_lx) [lrange $banks $::floorplan(first_column_banks) end]]]
 
+# with BANK_SOUTH_GAP the lowest bank of each column stands that far above the core's south
+# edge, so that the ends of scan chains whose pins lie under a bank can sit beside their pins
+set south_gap [expr {[info exists ::env(BANK_SOUTH_GAP)] && $::env(BANK_SOUTH_GAP) ne "" ? $::env(BANK_SOUTH_GAP) : 0}]
+
 foreach column $columns {
   lassign $column column_lx members
   set x [snap [expr {$column_lx + $halo}] $::floorplan(core_lx) $site_width]
-  set pitch [expr {($::floorplan(core_uy) - $::floorplan(core_ly) - $bank_height) / ([llength $members] - 1)}]
+  set pitch [expr {($::floorplan(core_uy) - $::floorplan(core_ly) - $south_gap - $bank_height) / ([llength $members] - 1)}]
   set index 0
   foreach bank $members {
     set y [snap [expr {$::floorplan(core_uy) - $bank_height - $index * $pitch}] $::floorplan(core_ly) $macro_step]

@@ -40,9 +40,19 @@ if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
       }
       continue
     }
+    # the box is drawn as it is, since a centre and a size of an odd number of database units
+    # would move it by one unit
     lassign $words name layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 942 "$::env(PIN_PLACES) names $name, which is no port of the design"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    $pin setPlacementStatus FIRM
   }
 } elseif {[llength $slots]} {
   # each pin in its own slot, the slots in the order of a given layout
