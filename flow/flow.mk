@@ -10,7 +10,7 @@ FLOW_LEFS := $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a
 FLOW_FLOORPLAN_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_swap.tcl macros.tcl pdn.tcl) \
   $(FLOW_ROOT)/tools/pnr_settings.tcl \
   $(FLOW_WORK)/settings.sha
-FLOW_PLACE_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl spares.tcl)
+FLOW_PLACE_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl spares.tcl power_recovery.tcl)
 LANES ?= 12
 FLOW_CORES ?= 8
 
