@@ -53,3 +53,22 @@ chz_l12,setup_slack_ns,0.058246
 chz_l12,synth_cells,37014
 chz_l12,timed_endpoints,41962
 chz_l12,wire_length_um,271487
+chz_lp,bench_ofdm_out_per_kcycle,204.8
+chz_lp,bench_samples_in_per_kcycle,409.6
+chz_lp,bench_scqam_out_per_kcycle,12.8
+chz_lp,bench_window_begin_ns,6928.5
+chz_lp,bench_window_end_ns,33178.5
+chz_lp,cell_area_um2,7980.54
+chz_lp,core_area_um2,21304.9
+chz_lp,die_area_um2,22611.5
+chz_lp,excepted_endpoints,3464
+chz_lp,exceptions,31
+chz_lp,hold_slack_ns,0.007872
+chz_lp,logic_power_mw,23.0135
+chz_lp,max_delays_ns,11
+chz_lp,period_ns,1
+chz_lp,power_mw,63.2267
+chz_lp,setup_slack_ns,0.07014
+chz_lp,synth_cells,42068
+chz_lp,timed_endpoints,47996
+chz_lp,wire_length_um,295813
