@@ -221,3 +221,61 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 
      - r18_drc_draws
+   * - R19
+     - edd74c5 (layout of 21413eb)
+     - 14
+     - power check alone on release 1.0, broken down by group, unit and memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,247
+     - r19_power_breakdown
+   * - R20
+     - a0bd433 to eec3018, with parts of the release 1.3 patch
+     - 14
+     - routed layouts of each power measure, power and timing groups
+     - +27.0 to +123.7
+     - 0
+     - +5.4 to +8.9 (fast)
+     - 0 router violations
+     - not run
+     - 7,919.7 to 8,321.6
+     - r20_power_measures
+   * - R21
+     - a4d047c
+     - 14
+     - whole sign-off of the low-power layout, SIGNOFF PASS; own checks
+       ``drop-in`` and ``scan-ends`` failed
+     - +123.7
+     - 0
+     - +29.9 / +8.2
+     - 0 router violations
+     - 0
+     - 7,919.7
+     - r21_lowpower_first_signoff
+   * - R22
+     - d4aba0d
+     - 14
+     - whole sign-off of the low-power layout, SIGNOFF FAIL on the logic power
+       goal (24.33 mW); own checks passed
+     - +40.6
+     - 0
+     - +25.9 / +6.6
+     - 0 router violations
+     - 0
+     - 8,126.0
+     - r21_lowpower_first_signoff
+   * - R23
+     - eec3018, recorded at ca9dc92
+     - 14
+     - whole sign-off of the low-power layout, SIGNOFF PASS; every own check
+       passed
+     - +70.1
+     - 0
+     - +26.0 / +7.9
+     - 0 router violations
+     - 0
+     - 7,980.5
+     - r23_lowpower_signoff
