@@ -1647,6 +1647,268 @@ The worst hold path is ``cfg_wdata[16]`` into ``u_regs.hold_wdata[16]`` at the
 fast corner, +5.1 ps. It runs through the port's input buffer alone, and the
 figure counts the delay of the driver that the constraints assume at the port.
 
+Low-power layout
+----------------
+
+Release 1.3, named ``chz_lp``, is the 14-lane block laid out again with less
+power, as a drop-in replacement for release 1.0. Its ports, registers,
+addresses, outputs and schedule are those of release 1.0, and its outline,
+pins and M9 supply straps are the same, so a top level that placed release 1.0
+takes it unchanged. It draws less because registers and memories are clocked
+only in the cycles in which they load, because its clock tree is built of cells
+sized to their loads, and because placement and repairs trade spare slack for
+power. The figures of the clock tree and the scan chains in the sections above
+were measured on the layout of release 1.0 and do not hold for it. Its own
+figures are given in the subsections below.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the testbench's sustained workload at TT, release 1.0 draws 76.9 mW (run
+R19). The memories take 48.8 mW of it: 26.0 mW are the fixed figures of the
+limits (3 mW for each bank and 5 mW for the store), and 21.5 mW are clock-pin
+energy, since the memories' Liberty views charge 1.345 pJ on every clock edge
+whatever ``ce_in`` is. The logic takes the other 28.0 mW: 14.6 mW in the
+registers, 8.1 mW in combinational logic and 5.3 mW in the clock tree and
+clock gates. Leakage is 1.1 mW in all.
+
+In steady state the schedule at 14 lanes reads a bank in 64.4% of cycles,
+writes it in 7.3% and reads the store in 5.5% (``python3
+model/check_schedule.py``), yet every memory is clocked in every cycle. Of the
+registers, 8,088 draw more than 1 uW, which an ``SDFHx1`` draws from its clock
+alone at 1 GHz, so most registers are clocked in nearly every cycle, also where
+they load rarely.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory wrapper puts a clock gate (``cg_cell``) in front of the macro's
+clock pin. Its enable is the macro's own ``ce_in``, and its test enable is
+``scan_en``, as for the other gates. ``ce_in`` is unchanged: a register for a
+bank, and the OR of the filter read and the register port's grant for the
+store. A macro therefore sees a rising edge only in a cycle with ``ce_in``
+high, in which it reads or writes, and it keeps ``rd_out`` between accesses as
+before, so the outputs do not change. The reset does not force these gates
+open, since nothing inside a macro is reset.
+
+The tree builder drives each gated memory pin through a buffer behind its gate
+and balances that branch against the registers that launch the macro's inputs
+and take its output, so the memory's clock arrives with the registers' clocks.
+The review of the change found that the gate alone, as a plain sink of the
+tree, would clock the macro 66 to 144 ps after its input registers and drive its
+25 fF pin with a slew beyond the view's 0.227 ns (see the document Design
+review, Review of the low-power layout).
+
+The memories' power rests on their typical-only views, so the saving is an
+estimate. Both releases are judged with the same views, so their figures
+compare with each other, but neither is a measurement of a real macro.
+
+Registers that load rarely
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register whose next value equals its present one in most cycles is clocked
+through a gate of its own. These gates are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - enable
+     - clocked in (workload)
+   * - bank address, 7 bits a bank
+     - 7
+     - a read or a write of the bank
+     - 67.8% of cycles
+   * - bank write data, 64 bits a bank
+     - 7
+     - a write of the bank
+     - 7.0%
+   * - bank output word (``bank_word``), 64 bits a bank
+     - 7
+     - a read of the bank in the cycle before (``read_done``)
+     - 60.8%
+   * - crossbar word of a lane pair (``pair_word``), 64 bits
+     - 7
+     - any select of the pair
+     - 63.6% (44.3% for pair 6)
+   * - lane hold registers ``newer_low`` and ``newer_high``
+     - 14
+     - ``operand_load_newer``
+     - 41.4%
+   * - lane hold register ``older_high``
+     - 14
+     - ``operand_load_older``
+     - 22.1%
+   * - lane ``dump``
+     - 14
+     - the last product of an output
+     - 3.4%
+   * - lane data stages (see Lane stages)
+     - 70
+     - a tap or a word in the stage before
+     - 85.5% (operands), 82.8% (the others)
+   * - memory clocks
+     - 8
+     - ``ce_in``
+     - 67.8% (banks), 5.2% (store)
+
+The shares are the duty of each gate's enable over the workload, start-up
+included, from the activity of the sign-off's power check. The lane gates sit
+behind the lane pair's gate, so their registers are clocked only in cycles in
+which both are open.
+
+Three of these registers now keep a value that release 1.0 overwrote:
+
+- ``bank_word`` loaded the macro's output in every cycle. The macro changes
+  ``rd_out`` only on a read, so loading it only in the cycle after a read gives
+  the same value in every cycle.
+- The bank's address and write data loaded in every cycle. The macro takes
+  them only with ``ce_in`` high, and the write data only with ``we_in`` high,
+  which are the gates' enables.
+- ``pair_word`` held zero while its pair read nothing, and now keeps its last
+  word. A lane takes the word only in the cycle after its pair reads: the hold
+  registers load on ``operand_load_newer`` and ``operand_load_older``, and the
+  pre-adder's second operand takes ``operand_low`` only in OFDM taps, in which
+  the pair reads a word in every cycle.
+
+The bench compares every output with the reference model, bit for bit, as for
+release 1.0, and the routed netlist is proved equal to the patched RTL.
+
+None of these gates is forced open by the synchronized reset, unlike the gates
+of release 1.0: no register behind them has a reset. The clock-gate count is
+230, against 82 in release 1.0, and every gate is shut while the block is idle.
+
+Lane stages
+~~~~~~~~~~~
+
+A lane pair's gate is open from the operand edge of a batch's first word to the
+accumulate edge of its last tap, which is 93.5% of the workload's cycles, while
+a lane holds a tap in 82.8% of them. Each data stage of a lane therefore has a
+gate of its own behind the pair's gate: the operand registers open when a tap or
+a word enters, the pre-adder register when the operand stage holds a tap, the
+multiplier's carry-save register and product register when the stage before
+them holds one, and the accumulator when the product does. The taps' flags, the
+first and last marks and the dump's enable stay on the pair's clock, and three
+new flags, ``operand_tap``, ``preadd_tap`` and ``multiply_tap``, carry the tap
+through the stages. They are cleared by reset.
+
+A stage that holds no tap now keeps its last value, where release 1.0 loaded
+zero into the pre-adder and so into the product. No stage reads a neighbour
+that holds no tap: the accumulator adds a product only when the product holds
+a tap, and the first product of an output clears it as before. These 70 gates
+bring the count to 230. The register names are those of release 1.0, so the
+slice plan is unchanged.
+
+Layout
+~~~~~~
+
+Release 1.0 builds its whole tree of ``BUFx12f``, which drives a leaf of 64
+clock pins with about 34 ps of slew at TT, against the block's aim of 50 ps.
+At TT a ``BUFx12f`` takes 5.7 uW at 1 GHz into 10 fF, a ``BUFx4f`` 2.1 uW. The
+low-power layout gives the tree builder ``BUFx4f``, ``BUFx6f`` and ``BUFx12f``
+with a slew aim of 45 ps, and it sizes each cell by its load.
+
+Placement and repairs price power: 1% of the block's power is worth 2% of cell
+area, and 1% of the period 2.4%, twice the default, so that the price of power
+costs no period. After the placement's timing repair, the setup slack beyond the
+constraints is traded for power by ``repair_timing -recover_power 100``
+(``flow/power_recovery.tcl``), which rebuilds and resizes logic on paths with
+slack. Run R20 measures each of these steps.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0x43485A2E: ``LANES`` in bits 3:0 and layout
+revision 2 in bits 7:4. Releases 1.0 and 1.1 read 0x43485A0E and 0x43485A1E,
+so software tells the three layouts of the 14-lane block apart by bits 7:4.
+Revision 2 is a layout of its own, not a metal revision of release 1.0. Its
+``scan_out`` bits are low while ``scan_mode`` is low, as in release 1.1 (see
+Test, and 12-lane derivative, Scan output, for the gate that the scan
+stitching adds).
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The low-power layout is built like the 12-lane derivative, in a tree of its
+own, ``build/lp/tree``, which ``make lp-tree`` lays out from every file that
+git tracks, patched by ``derivative/lowpower.patch``. The patch changes the
+RTL as described above, sets ``REVISION`` to 2, drops the setup exception to
+``scan_out`` from the functional constraints, sets the bench's expected ``ID``
+and clock-gate count (one line each), and appends the layout's settings to the
+flow configuration. The flow scripts are those of release 1.0, and the
+settings switch on options of theirs that releases 1.0, 1.1 and 1.2 leave off,
+so those releases still rebuild to the same routed layouts. ``make
+lp-TARGET`` makes a target in the tree, for example ``make lp-place`` or ``make
+lp-views``.
+
+``make lp-signoff`` builds the layout to GDS and the hand-off views, signs it
+off with ``signoff/chz_lp.toml``, and then runs the project's own checks on the
+routed layout: ``place-check``, ``slice-report``, ``clock-report``,
+``checks``, ``scan-out-low``, ``scan-ends`` and ``drop-in``. The configuration
+takes the locked limits of release 1.0 and adds two goals: ``power_mw`` at most
+69.2, 10% below release 1.0, and the logic's power, ``power_mw`` less
+``macro_power_mw``, at most 23.839 mW, 85% of release 1.0's 28.046 mW. ``make
+signoff`` runs it after releases 1.0, 1.1 and 1.2, and continuous integration
+runs its design and bench checks (``make lp-function``).
+
+Outline, pins and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is that of release 1.0, 179.334 by 118.800 um (``FLOORPLAN_CORE``),
+and so is the die. Every pin lies on the layer, at the place and with the size
+that the routed layout of release 1.0 gives it (``PIN_PLACES``, with the file
+``flow/pin_places.txt`` written from that layout by ``scripts/pin_order.py``),
+and each pin group of the floorplan spans its own pins. The power grid is
+drawn by the same script on the same core, so the M9 straps, the block's
+supply pins, are those of release 1.0. ``drop-in`` compares the routed DEF with
+that of release 1.0, which ``make`` builds first, and fails on any difference
+in the die, in a signal pin's layer or box, or in a supply pin's shapes.
+
+The bands, strips and macro places are derived from the layout's own netlist
+as in the Floorplan section, within that core. Its cells take a little less
+area than those of release 1.0, since gated registers lose their hold
+multiplexers, so the bands move by up to 0.81 um and the starting utilization
+is 55.48%, within the floorplan check's 55 to 57%.
+
+Every ``clk_dsp`` chain starts and ends at its own pins, as in the 12-lane
+derivative (``SCAN_ENDS``). The scan pins of chains 5 and 6 lie under the
+lowest bank of the second column, so the lowest bank of each column stands
+4.32 um (16 rows) above the core's south edge (``BANK_SOUTH_GAP``), and their
+chain ends sit beside the pins.
+
+Figures
+~~~~~~~
+
+The figures of the low-power layout come from its whole sign-off, run R23,
+beside those of release 1.0 (R19 for the power, R10 and R11 for the rest).
+Power is at TT on the workload, and the memories' share is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.3
+   * - power, of which memories and logic (mW)
+     - 76.9, 48.8, 28.0
+     - 63.2, 40.2, 23.0
+   * - logic: clock network, registers, combinational logic (mW)
+     - 5.3, 14.6, 8.1
+     - 3.9, 12.1, 7.0
+   * - setup at SS, hold at FF (ps)
+     - +65.1, +5.8
+     - +70.1, +7.9
+   * - ``clk_dsp`` insertion and skew at SS, clock slew at TT (ps)
+     - 204.4, 22.8, 25.3
+     - 233.0, 23.2, 34.2
+   * - cells placed, clock gates
+     - 48,026, 82
+     - 48,602, 230
+   * - static IR drop, VDD and VSS
+     - 1.09%, 1.08%
+     - 0.89%, 0.86%
+
 Filter responses
 ----------------
 
