@@ -168,6 +168,9 @@ functional mode depends on the release:
    * - 0
      - 1.2
      - low, as soon as ``scan_mode`` is low and without a reset
+   * - 2
+     - 1.3
+     - low, as soon as ``scan_mode`` is low and without a reset
 
 Register port
 -------------
@@ -186,10 +189,12 @@ Registers
 Addresses are word addresses. Reads of an address that is not listed return
 zero, and writes to it are ignored. Every register below lives in ``clk_dsp``
 and is cleared by ``rst_dsp_n`` unless the table says otherwise. ``REVISION``
-is the metal revision of the layout, 0 for release 1.0 and 1 for release 1.1
-(see the Downstream channelizer specification, Metal revisions). Release 1.2,
-the 12-lane derivative, has a layout of its own at revision 0 (see the
-Downstream channelizer specification, 12-lane derivative).
+is the revision of the layout, 0 for release 1.0 and 1 for release 1.1, its
+metal revision (see the Downstream channelizer specification, Metal
+revisions). Release 1.2, the 12-lane derivative, has a layout of its own at
+revision 0 (see the Downstream channelizer specification, 12-lane derivative).
+Release 1.3, the low-power layout of the 14-lane block, is revision 2 (see the
+Downstream channelizer specification, Low-power layout).
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +207,8 @@ Downstream channelizer specification, 12-lane derivative).
      - ``ID``
      - read
      - 0x43485A00 + (``REVISION`` << 4) + ``LANES``, so 0x43485A0E at revision
-       0 and 0x43485A1E at revision 1 with 14 lanes, and 0x43485A0C at
-       revision 0 with 12 lanes
+       0, 0x43485A1E at revision 1 and 0x43485A2E at revision 2 with 14 lanes,
+       and 0x43485A0C at revision 0 with 12 lanes
    * - 0x001
      - ``CTRL``
      - read, write
