@@ -8,7 +8,8 @@ reading alone. Each finding below has its failing case, its severity, the fix
 that is now in the specification, and the test or run that covers it. The state
 column gives the outcome of that test or run, with the run record that shows
 it. The runs are recorded in the run table. R10 is the whole sign-off of the
-layout of release 1.0, and R16 that of the 12-lane derivative.
+layout of release 1.0, R16 that of the 12-lane derivative, and R23 that of the
+low-power layout.
 
 First review
 ------------
@@ -175,12 +176,64 @@ Second review
      - bench runs ``enables`` and ``reset_dsp``
      - passes (R10)
 
+Review of the low-power layout
+------------------------------
+
+Release 1.3 gates the clock of each memory with its access enable, which
+changes the clocking of the macros. The change was reviewed before it was laid
+out, by a reviewer who had no part in it and got only the requirements, the
+plan and a description of the change. The reviewer found two faults, both in
+the clocking of the memories, and none in the gates of the registers. The
+crossbar register that no longer returns to zero was worked through the OFDM
+and SC-QAM batches, and no lane takes a stale word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - MR-1
+     - A clock gate that is a plain sink of the register tree clocks its
+       macro one gate delay after the registers that launch its inputs, 66 ps
+       at FF and 144 ps at SS. A bank written in one cycle and read in the
+       next then sees the read's address and ``we_in`` low at its edge and
+       drops the write, a read followed by an idle cycle sees ``ce_in`` low
+       and leaves a stale word, and a register-port write to the store is
+       dropped but acknowledged. Every macro input fails hold by about 90 ps.
+     - serious
+     - The tree builder balances each gated memory pin through its gate and
+       a buffer behind it against the register tree, as it balances every
+       gated branch, so the gate's clock pin arrives early by the gate's own
+       delay. The memory's pin is no longer taken off the tree for the build
+       when a gate of its own drives it.
+     - hold at SS, TT and FF on every macro input in the sign-off's timing
+       group; the memories' arrivals against the registers' in the clock
+       report; the bench on the routed netlist
+     - passes (R23)
+   * - MR-2
+     - ``ICGx1`` alone cannot drive a 25 fF memory clock pin at SS: its
+       output slew is about 290 ps, against the views' limit of 0.227 ns, so
+       the slew check fails on all eight pins and the memory timing leaves
+       its characterized range.
+     - serious
+     - The tree builder puts a buffer behind each memory's gate, which drives
+       the pin alone.
+     - the sign-off's electrical group (slew at every pin against the views'
+       limits) and clock group
+     - passes (R23)
+
 Later changes
 -------------
 
 After the reviews the layout of release 1.0 changed in four ways, and the RTL
 did not. Release 1.1 then changed the logic of that layout in its metal layers
-alone, and release 1.2 builds the same RTL at 12 lanes on a layout of its own.
+alone, release 1.2 builds the same RTL at 12 lanes on a layout of its own, and
+release 1.3 builds the 14-lane block again with a patched RTL for less power.
 Each change is checked against the findings above that it touches.
 
 .. list-table::
@@ -258,3 +311,27 @@ Each change is checked against the findings above that it touches.
        ``scan_out`` bit low in functional mode, all in ``make l12-signoff``,
        and again in the release run R17
      - passes (model, R16, R17)
+   * - Release 1.3, the low-power layout of the 14-lane block: each memory
+       clocked only for an access, 148 more clock gates in front of registers
+       that load rarely and of each data stage of a lane, a clock tree sized by
+       load, power priced in placement and repairs, on release 1.0's core, pins
+       and supply straps
+     - 76.9 mW on the workload, 48.8 mW in the memories, with clock energy on
+       every edge, and registers clocked in nearly every cycle (run R19). The
+       memories' gates change the clocking of the macros, which the review of
+       the low-power layout covers (MR-1, MR-2). The new gates are not forced
+       open by reset, against DR-5's rule, since no register behind them has a
+       reset; the crossbar word and the lane stages keep stale values where
+       release 1.0 loaded zero (minor).
+     - DR-5: every register with a synchronous reset stays behind a gate that
+       reset forces open. The bench's ``reset_dsp`` and ``enables`` runs and
+       the gate-probe build with all 230 gates shut while idle, the four-state
+       simulation of the RTL and the netlist, and the gate-level runs from
+       random starts. The stale values: every output bit-exact to the model in
+       all ten bench runs on the RTL and on the synthesized and routed
+       netlists, and equivalence of the routed netlist to the patched RTL.
+       DR-8: the chains keep the synchronizers out, and every ``clk_dsp``
+       chain's ends lie beside their pins (``scan-ends``). DR-9 to DR-11: the
+       slice report and the router on the core of release 1.0, all in ``make
+       lp-signoff``
+     - passes (R23)
