@@ -1555,6 +1555,161 @@ The block's own figures are given beside those of release 1.0:
      - 290,449 um
      - 271,487 um
 
+Release 1.3
+-----------
+
+Release 1.3, named ``chz_lp``, is the 14-lane block laid out again with less
+power, as a drop-in replacement for release 1.0 (see the specification,
+Low-power layout). It keeps the ports of release 1.0 with their names,
+directions, edges, layers, places and sizes, the outline, the M9 supply straps,
+the register addresses, the clocks, the resets, the constraints and the port
+budgets, so a top level that placed release 1.0 takes it in the same place and
+orientation without a change to its floorplan, grid or routing. The sections
+above hold for it except where this section gives other figures. Its ``ID``
+reads 0x43485A2E, and its ``scan_out`` is low while ``scan_mode`` is low, as in
+release 1.1. The cell is named ``chz`` in every view, so a top level reads the
+views of one release only.
+
+Its figures come from R23, the whole sign-off of ``make lp-signoff`` on commit
+eec3018, and from the release run R24, which rebuilt the same
+layout.
+
+Drop-in
+~~~~~~~
+
+The own check ``drop-in`` compared the routed DEF of R23 with that of release
+1.0, built by the same ``make``: the die, all 210 signal pins with their layers
+and boxes, and the 243 shapes of the two supply pins are the same. The tables of
+the sections Pins and Supplies therefore hold unchanged. Macros moved inside
+the outline: the lowest bank of each column stands 4.32 um higher, and the
+bands between them shift by up to 0.81 um, none of which a top level sees.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+In R23 the block drew 63.2 mW on the testbench's workload at TT, against 76.9
+mW for release 1.0: 40.2 mW in the memories, of which 26.0 mW are the
+specification's fixed figures, 23.0 mW in the logic and 1.1 mW of leakage. That
+is 90.3 mA through each rail at 0.70 V. The static drop from the M9 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop in the block (R23)
+     - share of the supply
+     - where
+     - left within 2% (14.0 mV)
+   * - ``VDD``
+     - 6.23 mV
+     - 0.89%
+     - history bank 0
+     - 7.77 mV
+   * - ``VSS``
+     - 6.02 mV
+     - 0.86%
+     - history bank 4
+     - 7.98 mV
+
+The analysis feeds every M9 pin at the full supply, as for release 1.0. The
+memories' power is an estimate, and so are the current and the drop. The
+memories now draw their clock energy only in the cycles of an access, so a
+bank's current follows the schedule's reads and writes more than in release
+1.0.
+
+Clock trees
+~~~~~~~~~~~
+
+The clocks, their periods, uncertainties and pins are those of release 1.0. The
+tree is built of ``BUFx4f``, ``BUFx6f`` and ``BUFx12f``, and every memory's
+clock passes its own clock gate and a buffer behind it. ``make lp-clock-report``
+gave these figures on the routed layout of R23, with the constraints' driver at
+each clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - sinks
+     - late arrival, least / mean / most (ps)
+     - early arrival, least (ps)
+     - skew (ps)
+   * - ``clk_dsp``, registers
+     - SS
+     - 11,405
+     - 236.5 / 251.6 / 263.7
+     - 198.5
+     - 27.1
+   * - ``clk_dsp``, memories
+     - SS
+     - 8
+     - 242.5 / 250.1 / 254.9
+     - 205.3
+     - 12.4
+   * - ``clk_cfg``, registers
+     - SS
+     - 83
+     - 123.4 / 127.1 / 129.8
+     - 102.4
+     - 6.4
+   * - ``clk_dsp``, registers
+     - FF
+     - 11,405
+     - 130.3 / 141.7 / 150.5
+     - 112.4
+     - 20.1
+   * - ``clk_dsp``, memories
+     - FF
+     - 8
+     - 134.3 / 140.7 / 145.3
+     - 115.4
+     - 11.0
+   * - ``clk_cfg``, registers
+     - FF
+     - 83
+     - 70.9 / 73.6 / 75.5
+     - 60.0
+     - 4.6
+
+The clock tree's insertion at SS is about 29 ps longer than in release 1.0,
+and the port budgets count from the mean arrival, as before. The sign-off's
+port skew was 7.3 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has the 16 chains, the modes and the test ports of release 1.0,
+stitched anew on this layout: chains 0 to 14 hold 760 or 761 ``clk_dsp`` flops
+each, and chain 15 the 79 ``clk_cfg`` flops. Chain i runs from ``scan_in[i]``
+to ``scan_out[i]``, and the chain order view ``chz_scan_chains.txt`` of the
+same run is handed over with the netlist, since the order differs from release
+1.0's. Each ``scan_out`` port is driven by a buffer from an AND of the chain's
+last flop and ``scan_mode``, as in release 1.2. The first and last flops of
+every ``clk_dsp`` chain lie within 3.5 um of their pins, while the flops of
+chain 15 sit by the register port on the north edge. In R23 the scan shift
+check shifted all 16 chains of the routed netlist without a wrong bit, and every
+``scan_out`` bit was known and low after reset in functional mode.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 500 spare gates in 50 groups of ten, with the cells, names
+and rules of the section Spare cells, placed anew on this layout. They are
+1.03% of the 48,602 cells of the routed layout of R23, and ``make lp-checks``
+found every group complete with its inputs on its own tie net.
+
+Views
+~~~~~
+
+``make lp-views`` builds the hand-off views into ``build/lp/work/views``, with
+the files of the section Hand-off views. The first line of the manifest reads
+``release 1.3, the low-power layout chz_lp of the 14-lane block``. ``make
+lp-views-check`` checks them as ``make views-check`` does for release 1.0. As
+for release 1.1, the functional constraints drop the setup exception to
+``scan_out``, and the timing models carry no arc on ``scan_out``, ``scan_en``
+or ``scan_mode``.
+
 Estimates
 ---------
 
