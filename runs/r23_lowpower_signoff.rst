@@ -26,6 +26,16 @@ sign-off command on 12 threads (the flow on 8), and wrote the figures of ``chz_l
    PASS scan-ends
    PASS drop-in
 
+The bench of the tree is the locked one with two constants of the design
+changed by the patch, one line each, and nothing else:
+
+::
+
+   -  localparam int CLOCK_GATES = 82;
+   +  localparam int CLOCK_GATES = 230;
+   -  localparam logic [31:0] ID_BASE = 32'h4348_5A00;
+   +  localparam logic [31:0] ID_BASE = 32'h4348_5A20;
+
 The lock check reads N/A in the tree, as for the derivative: its root has no
 locked copies beside it, and the lock is compared from the project's root in
 the sign-off of release 1.0 in the same ``make signoff``.
@@ -167,6 +177,22 @@ pair's gate is forced open by it while ``tap_valid`` is low, so the flags clear
 within two cycles of reset anyway, and no legal input tells the mutant apart.
 The release bars, 85% and 70% by the design's own bench, are met with 90% and
 80%.
+
+Equivalence
+-----------
+
+Besides the sign-off's own equivalence and RTL checks, which passed, the
+project's equivalence job proved the routed netlist of R23 equal to the patched
+RTL (``make lp-equiv EQUIV_NETLIST=build/flow/results/asap7/chz/base/6_final.v``,
+31 s):
+
+::
+
+   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ... control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 8
+
+The scan outputs are left out, as for every release, and the scan shift and
+``scan-out-low`` checks cover them. Glitches on the gated clocks are not judged
+by this job; the sign-off's gating checks time every clock gate's enable.
 
 Not checked
 -----------
