@@ -17,7 +17,9 @@ metal-only change on 1.0 that the section Release 1.1 describes, is commit
 21413eb, and its release run R11 built the same routed layout as R10, byte for
 byte, so the figures of R10 are those of the release. Release 1.2, the 12-lane
 derivative, has a layout and figures of its own, from runs R14 to R16, which
-the section Release 1.2 gives.
+the section Release 1.2 gives. Release 1.3, the low-power layout, is commit
+ca9dc92, with figures from runs R23 and R24, which the section Release 1.3
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -1571,8 +1573,9 @@ release 1.1. The cell is named ``chz`` in every view, so a top level reads the
 views of one release only.
 
 Its figures come from R23, the whole sign-off of ``make lp-signoff`` on commit
-eec3018, and from the release run R24, which rebuilt the same
-layout.
+eec3018, and from the release run R24 on commit ca9dc92, which rebuilt the
+layout with the same figures at every digit of the record (the files of R23
+were not kept, so they were not compared byte for byte).
 
 Drop-in
 ~~~~~~~

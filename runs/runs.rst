@@ -279,3 +279,15 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 7,980.5
      - r23_lowpower_signoff
+   * - R24
+     - ca9dc92 (release 1.3)
+     - 14, 14, 12, 14
+     - release run of all four releases from a clean clone, SIGNOFF PASS for
+       each with the release bars
+     - +65.1, +65.1, +58.2, +70.1
+     - 0
+     - +18.0 / +5.8, +17.9 / +5.7, +22.5 / +5.1, +26.0 / +7.9
+     - 0 router violations
+     - 0
+     - 8,247, 8,247, 7,272.6, 7,980.5
+     - r24_release
