@@ -79,7 +79,8 @@ def link(path, target):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, help="the project's checkout")
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append",
+                        help="a patch, applied in the order given; may be repeated")
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--name", required=True, help="the derivative's name")
     parser.add_argument("--tree", required=True)
@@ -99,9 +100,10 @@ def main():
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copyfile(source, target)
             shutil.copymode(source, target)
-        with open(root / args.patch) as patch:
-            subprocess.run(["patch", "-p1", "-s", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(stage)],
-                           stdin=patch, check=True)
+        for name in args.patch:
+            with open(root / name) as patch:
+                subprocess.run(["patch", "-p1", "-s", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(stage)],
+                               stdin=patch, check=True)
         cases = subprocess.run([sys.executable, "model/make_cases.py", "--lanes", str(args.lanes),
                                 "--out", "tests/cases"], cwd=stage, capture_output=True, text=True)
         if cases.returncode != 0:
