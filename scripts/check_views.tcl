@@ -37,7 +37,8 @@ set budgets {
   scan_out_dsp {clock clk_dsp direction output judged 0 max {}   ports {{scan_out\[[0-9]\]} {scan_out\[1[0-4]\]}}}
   scan_out_cfg {clock clk_cfg direction output judged 0 max {}   ports {{scan_out\[15\]}}}
 }
-set periods {clk_dsp 1000 clk_cfg 5000}
+# clk_dsp runs faster in the speed grade, whose make gives its period
+set periods [list clk_dsp [expr {[info exists ::env(VIEW_DSP_PERIOD)] ? $::env(VIEW_DSP_PERIOD) : 1000}] clk_cfg 5000]
 set uncertainty {clk_dsp {setup 30 hold 8} clk_cfg {setup 150 hold 8}}
 
 # drivers and loads as the block's constraints assume them
