@@ -18,6 +18,15 @@ LOWPOWER_PATCH := derivative/lowpower.patch
 LOWPOWER_DIR := build/lp
 LOWPOWER_TREE := $(LOWPOWER_DIR)/tree
 
+# the faster speed grade of release 1.4 is the 14-lane block closed at 1.2 GHz, built from
+# release 1.3's patch and then its own, in a tree of its own, and a drop-in for release 1.0
+FAST_NAME := chz_fast
+FAST_LANES := 14
+FAST_RELEASE := 1.4
+FAST_PATCHES := $(LOWPOWER_PATCH) derivative/fast.patch
+FAST_DIR := build/fast
+FAST_TREE := $(FAST_DIR)/tree
+
 ifeq ($(wildcard derivative.txt),)
 
 # the project's root
@@ -54,6 +63,21 @@ lp-signoff: lp-tree $(FLOW_RESULTS)/6_final.def
 lp-function: lp-tree
 	@$(MAKE) --no-print-directory -C $(LOWPOWER_TREE) derivative-function
 
+.PHONY: fast-tree fast-signoff fast-function
+fast-tree:
+	@python3 scripts/derivative_tree.py --root . $(addprefix --patch ,$(FAST_PATCHES)) --lanes $(FAST_LANES) \
+	  --name $(FAST_NAME) --tree $(FAST_TREE)
+
+# make fast-TARGET makes TARGET in the speed grade's tree, for example fast-place or fast-views
+fast-%: fast-tree
+	@$(MAKE) --no-print-directory -C $(FAST_TREE) $* $(LOWPOWER_REFERENCE)
+
+fast-signoff: fast-tree $(FLOW_RESULTS)/6_final.def
+	@$(MAKE) --no-print-directory -C $(FAST_TREE) derivative-signoff $(LOWPOWER_REFERENCE)
+
+fast-function: fast-tree
+	@$(MAKE) --no-print-directory -C $(FAST_TREE) derivative-function
+
 else
 
 # the derivative's tree
@@ -62,6 +86,10 @@ VIEWS_COMMIT = $(word 3,$(DERIVATIVE_MARK))
 ifeq ($(word 1,$(DERIVATIVE_MARK)),$(LOWPOWER_NAME))
 DERIVATIVE_NAME := $(LOWPOWER_NAME)
 VIEWS_TITLE = release $(LOWPOWER_RELEASE), the low-power layout $(LOWPOWER_NAME) of the 14-lane block
+else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(FAST_NAME))
+DERIVATIVE_NAME := $(FAST_NAME)
+VIEWS_TITLE = release $(FAST_RELEASE), the 1.2 GHz speed grade $(FAST_NAME) of the 14-lane block
+export VIEW_DSP_PERIOD := 833
 else
 VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
 endif
@@ -92,7 +120,7 @@ derivative-function:
 # whole sign-off: layout and views, the sign-off command, then the project's own checks on the
 # routed layout. every step runs, and the target fails if any failed. the locked bench drives no
 # short bursts and no address of the absent third channel, so replay and channel-regs cover them.
-ifeq ($(DERIVATIVE_NAME),$(LOWPOWER_NAME))
+ifneq ($(filter $(DERIVATIVE_NAME),$(LOWPOWER_NAME) $(FAST_NAME)),)
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends drop-in
 else
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends channel-regs replay
