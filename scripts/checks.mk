@@ -327,3 +327,25 @@ fault-views-budget: $(VIEW_FAULTS)/late_setup/chz_ss.lib
 
 fault-views-unreadable: $(VIEW_FAULTS)/truncated/chz_ss.lib
 	$(call expect_failure,views_unreadable,$(call view_fault,VIEW_LIB_SLOW,truncated/chz_ss.lib),^FAIL timing model .*chz_ss.lib)
+
+# setup at the slow corner: every endpoint's slack, the worst path of each failing endpoint in full,
+# and each such path timed again with its cells made SLVT and one size larger. an empty SURVEY_SPEF
+# times a placement with estimated wires and ideal clocks.
+SURVEY_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+SURVEY_SPEF ?= $(FLOW_RESULTS)/6_final_slow.spef
+SURVEY_SDC ?= $(FUNC_SDC)
+SURVEY_DIR ?= build/survey/$(basename $(notdir $(SURVEY_DATABASE)))
+
+.PHONY: timing-survey
+# the database and parasitics are no prerequisites, so that a survey never starts the flow. the script
+# fails on an input that it cannot read.
+timing-survey: | $$(KIT_LIBS)
+	@mkdir -p $(SURVEY_DIR)
+	@SURVEY_DATABASE=$(SURVEY_DATABASE) SURVEY_SPEF=$(SURVEY_SPEF) SURVEY_SDC=$(SURVEY_SDC) SURVEY_DIR=$(SURVEY_DIR) \
+	  SURVEY_LIBERTY="$(KIT_LIBS)" SURVEY_RC=$(FLOW_KIT)/setRC.tcl \
+	  $(call PNR_SCRIPT,scripts/timing_survey.tcl) > $(SURVEY_DIR)/survey.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  tail -n 5 $(SURVEY_DIR)/survey.log; echo "timing survey: exit $$status, log $(SURVEY_DIR)/survey.log FAIL"; exit 1; \
+	fi
+	@python3 scripts/timing_survey.py --folder $(SURVEY_DIR) > $(SURVEY_DIR)/survey.txt; status=$$?; \
+	cat $(SURVEY_DIR)/survey.txt; exit $$status
