@@ -201,7 +201,7 @@ check-placed-faults: $(addprefix $(PLACED_FAULTS_DIR)/,macro_outside_core.odb su
 # continuous integration, on every landing
 CI_DIR := build/ci
 CI_CORES := 8
-CI_STEPS := ci-function eco-function l12-function lp-function place place-check check-placed equiv signoff-early
+CI_STEPS := ci-function eco-function l12-function lp-function fast-function place place-check check-placed equiv signoff-early
 CI_SUMMARY := ^SIGNOFF |Verdict|^placed check|^floorplan check|^slice report: (PASS|FAIL)|^Design area
 
 ci-function:
@@ -240,8 +240,8 @@ slice-report: $(FLOW_RESULTS)/6_final.def
 
 # whole sign-off: every stage to GDS and the views, the sign-off command, then the project's
 # own checks on the routed layout, and the same for the metal-only change, the 12-lane
-# derivative and the low-power layout after it. every step runs, and the target fails if any
-# failed.
+# derivative, the low-power layout and the 1.2 GHz speed grade after it. every step runs, and
+# the target fails if any failed.
 SIGNOFF_CORES ?= 12
 # --record after a change that moves the main figures, --release for a release
 SIGNOFF_ARGS ?=
@@ -260,4 +260,5 @@ signoff: gds views
 	$(MAKE) --no-print-directory eco-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory l12-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory lp-signoff || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory fast-signoff || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
