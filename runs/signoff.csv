@@ -35,6 +35,24 @@ chz_eco,setup_slack_ns,0.065061
 chz_eco,synth_cells,43276
 chz_eco,timed_endpoints,47448
 chz_eco,wire_length_um,291276
+chz_fast,bench_ofdm_out_per_kcycle,204.8
+chz_fast,bench_samples_in_per_kcycle,409.6
+chz_fast,bench_scqam_out_per_kcycle,12.8
+chz_fast,bench_window_begin_ns,6051.3
+chz_fast,bench_window_end_ns,27917.6
+chz_fast,cell_area_um2,8318.87
+chz_fast,core_area_um2,21304.9
+chz_fast,die_area_um2,22611.5
+chz_fast,excepted_endpoints,3464
+chz_fast,exceptions,31
+chz_fast,hold_slack_ns,0.007297
+chz_fast,max_delays_ns,10.833
+chz_fast,period_ns,0.833
+chz_fast,power_mw,77.1334
+chz_fast,setup_slack_ns,0.040416
+chz_fast,synth_cells,44038
+chz_fast,timed_endpoints,47996
+chz_fast,wire_length_um,297111
 chz_l12,bench_ofdm_out_per_kcycle,204.8
 chz_l12,bench_samples_in_per_kcycle,409.6
 chz_l12,bench_scqam_out_per_kcycle,12.8
