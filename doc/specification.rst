@@ -1909,6 +1909,148 @@ Power is at TT on the workload, and the memories' share is an estimate.
      - 1.09%, 1.08%
      - 0.89%, 0.86%
 
+Speed grade
+-----------
+
+Release 1.4, named ``chz_fast``, is the 14-lane block closed with ``clk_dsp``
+at 833 ps (1.2 GHz) at SS, 0.63 V and 100 C, with the uncertainties, derates
+and port budgets of release 1.0. It is a drop-in replacement for release 1.0:
+its outline, pins and M9 supply straps are those of release 1.0, and its
+ports, registers, addresses, outputs and schedule per clock cycle are those of
+release 1.3, from whose patched RTL it is built. The input limits and the
+throughput are stated per clock cycle (see Input limits), so they hold at 1.2
+GHz as they do at 1.0 GHz: at most 512 samples in any 1,250 cycles, which is up
+to 491.5 Msps, with one OFDM output for every two samples and one output of
+each SC-QAM channel for every 32. The port budgets stay in picoseconds, since
+they are the neighbours' own delays.
+
+What limits the block at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layout misses 833 ps by 96.9 ps at 225 endpoints (run
+R25). Every failing path runs from a register to a register inside the
+rotator, the lanes, the bank interface, the halfband filter or the scheduler,
+or from the register port's frequency words and the halfband into the
+rotator. No port, memory, clock-gate enable or macro input fails. The worst
+paths are the scheduler's swap subtraction (``swap_difference``) and the
+rotator's phase accumulators, 18 and 24 cells deep with under 5 ps of wire
+delay. The miss is one of sizing and threshold, not of logic depth or wire.
+Release 1.3 was synthesized, placed and repaired for 1,000 ps, and its power
+recovery gave the setup slack beyond 1,000 ps to power. A placement of the same
+netlist repaired at 833 ps meets setup with 16.6 ps to spare, and SLVT cells on
+the failing paths alone bring the routed layout to within 9.5 ps.
+
+Changes
+~~~~~~~
+
+No RTL change was needed, so no pipeline stage, latency, schedule or memory
+access changes, and no timing exception is added. The changes are in the
+constraints and the flow, and run R26 measures each at placement.
+
+- The functional constraints give ``clk_dsp`` a period of 833 ps, and synthesis
+  reads them, so the adders, the rotator's stages and the multipliers are
+  mapped for that period. The netlist has 44,038 cells, against 42,068 for
+  release 1.3.
+- Placement and repairs take the defaults of release 1.0: power is not priced
+  and no setup slack is traded for power after the placement's repair. With
+  those trades the routed worst slack was 18.5 ps, and without them 35.0 ps, by
+  the flow's own timing (R26).
+- The flow plans 54 spare groups, since timing repair at 833 ps adds cells and
+  50 groups fell just below 1% of them.
+
+The core, the pin places, the chain ends at their pins, the ``scan_out`` gate,
+the clock tree sized by load and the banks' gap above the south edge are those
+of release 1.3.
+
+On the routed layout of R27 the 225 endpoints that failed in R25 have at least
+56.2 ps of slack. The worst path at SS is a lane's first multiplier stage,
+from ``preadd_coef`` to the carry-save register ``result``, with 40.4 ps, and the
+rotator's stages follow it.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0x43485A3E: ``LANES`` in bits 3:0 and layout revision
+3 in bits 7:4. Revision 3 is a layout of its own, like revision 2. Its
+``scan_out`` bits are low while ``scan_mode`` is low, as in release 1.3.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The speed grade is built like the low-power layout, in a tree of its own,
+``build/fast/tree``, which ``make fast-tree`` lays out from every file that git
+tracks, patched by ``derivative/lowpower.patch`` and then by
+``derivative/fast.patch``. The second patch sets the period in the functional
+constraints and in ``design.json``, from which the testbench takes its period,
+sets ``REVISION`` to 3, sets the bench's expected ``ID`` (one line), and
+changes the flow settings as above. ``make fast-TARGET`` makes a target in the
+tree. ``make fast-signoff`` builds the layout to GDS and the hand-off views,
+signs it off with ``signoff/chz_fast.toml`` and runs the own checks of the
+low-power layout on it, ``drop-in`` among them. The configuration includes the
+locked limits of the speed grade, which keep every limit of release 1.0 but
+three: the period of ``clk_dsp``, the memories' fixed power of 3.6 mW a bank
+and 6.0 mW for the store, and ``power_mw`` at most 92.3 mW, release 1.0's
+energy a cycle at 1.2 GHz. ``make signoff`` runs it after release 1.3, and
+continuous integration runs its design and bench checks (``make
+fast-function``).
+
+Figures
+~~~~~~~
+
+The figures of the speed grade come from its whole sign-off, run R27, beside
+those of release 1.0 (R19 for the power, R10 and R11 for the rest) and release
+1.3 (R23). Power is at TT on the workload at each release's own period, and
+the memories' share is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.3
+     - release 1.4
+   * - ``clk_dsp`` period (ps)
+     - 1,000
+     - 1,000
+     - 833
+   * - setup at SS, hold at FF (ps)
+     - +65.1, +5.8
+     - +70.1, +7.9
+     - +40.4, +7.3
+   * - power, of which memories and logic (mW)
+     - 76.9, 48.8, 28.0
+     - 63.2, 40.2, 23.0
+     - 77.1, 47.8, 29.3
+   * - energy a cycle (pJ)
+     - 76.9
+     - 63.2
+     - 64.3
+   * - logic: clock network, registers, combinational logic (mW)
+     - 5.3, 14.6, 8.1
+     - 3.9, 12.1, 7.0
+     - 4.7, 14.6, 10.0
+   * - ``clk_dsp`` insertion and skew at SS, clock slew at TT (ps)
+     - 204.4, 22.8, 25.3
+     - 233.0, 23.2, 34.2
+     - 219.5, 24.4, 32.8
+   * - cells synthesized, placed
+     - 43,170, 48,026
+     - 42,068, 48,602
+     - 44,038, 49,798
+   * - SLVT share
+     - 1.0%
+     - 3.6%
+     - 2.4%
+   * - static IR drop, VDD and VSS
+     - 1.09%, 1.08%
+     - 0.89%, 0.86%
+     - 1.05%, 1.09%
+
+The memories' figure for release 1.4 holds the limits' 31.2 mW of fixed power
+at 1.2 GHz. The bench's clock rounds to 834 ps at its 1 ps precision, so the
+power of release 1.4 was taken at 834 ps. Its logic draws 29.3 mW at 1.2 GHz, 24.4 pJ a cycle, against 28.0
+pJ for release 1.0 and 23.0 pJ for release 1.3.
+
 Filter responses
 ----------------
 
