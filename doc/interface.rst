@@ -65,7 +65,7 @@ Ports
      - 1
      - in
      -
-     - sample clock, 1.0 ns
+     - sample clock, 1.0 ns (0.833 ns in release 1.4)
    * - north
      - ``clk_cfg``
      - 1
@@ -143,8 +143,8 @@ Ports
      - 16
      - out
      - chain's clock
-     - scan chain outputs, low while ``scan_mode`` is low (release 1.1 and
-       release 1.2)
+     - scan chain outputs, low while ``scan_mode`` is low (every release
+       after 1.0)
 
 Every functional output comes from a register. In functional mode
 ``scan_en`` and ``scan_mode`` are low, and ``scan_mode`` is static in either
@@ -171,6 +171,45 @@ functional mode depends on the release:
    * - 2
      - 1.3
      - low, as soon as ``scan_mode`` is low and without a reset
+   * - 3
+     - 1.4
+     - low, as soon as ``scan_mode`` is low and without a reset
+
+Port timing at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 runs ``clk_dsp`` at 833 ps and keeps the port budgets of release
+1.0 in picoseconds, since they are the delays of the block's neighbours. Each
+budget counts from the mean clock arrival at the block's registers (see the
+Integration notes, Port timing), and the minimum delays stay zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block (ps)
+     - left inside the block at 833 ps (ps)
+   * - ``smp_in_data``, ``smp_in_valid``
+     - ``clk_dsp``
+     - 400 before the pin
+     - 433
+   * - ``ofdm_out_data``, ``ofdm_out_valid``
+     - ``clk_dsp``
+     - 450 after the pin
+     - 383
+   * - ``scq_out_data``, ``scq_out_tag``, ``scq_out_valid``
+     - ``clk_dsp``
+     - 500 after the pin
+     - 333
+   * - register port inputs and outputs
+     - ``clk_cfg``
+     - 2,000 before or after the pin
+     - 3,000
+
+At 1.0 ns the same budgets left 600, 550 and 500 ps inside the block. The
+register port and the scan ports in shift mode keep their clocks, so nothing
+changes for them.
 
 Register port
 -------------
@@ -194,7 +233,9 @@ metal revision (see the Downstream channelizer specification, Metal
 revisions). Release 1.2, the 12-lane derivative, has a layout of its own at
 revision 0 (see the Downstream channelizer specification, 12-lane derivative).
 Release 1.3, the low-power layout of the 14-lane block, is revision 2 (see the
-Downstream channelizer specification, Low-power layout).
+Downstream channelizer specification, Low-power layout), and release 1.4, the
+1.2 GHz speed grade of the 14-lane block, is revision 3 (see the Downstream
+channelizer specification, Speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +248,8 @@ Downstream channelizer specification, Low-power layout).
      - ``ID``
      - read
      - 0x43485A00 + (``REVISION`` << 4) + ``LANES``, so 0x43485A0E at revision
-       0, 0x43485A1E at revision 1 and 0x43485A2E at revision 2 with 14 lanes,
-       and 0x43485A0C at revision 0 with 12 lanes
+       0, 0x43485A1E at revision 1, 0x43485A2E at revision 2 and 0x43485A3E at
+       revision 3 with 14 lanes, and 0x43485A0C at revision 0 with 12 lanes
    * - 0x001
      - ``CTRL``
      - read, write
