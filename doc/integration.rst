@@ -2,14 +2,14 @@ Integration notes
 =================
 
 The channelizer ``chz`` is a flat ASAP7 hard macro of 183.654 by 123.120 um,
-clocked at 1.0 GHz, with ``LANES`` = 14. The modem carries two instances, one
-for each OFDM downstream channel, and each instance is integrated alone with its
-own ports. Samples enter from the tuner on the west edge, the filtered streams
-leave for the demodulators on the east edge, the register port and the clocks
-enter on the north edge, and the scan ports lie on the south edge. What is
-seen at the ports is specified in the document Interface and in the Downstream
-channelizer specification, and the floorplan is derived in the specification's
-Floorplan section.
+clocked at 1.0 GHz (1.2 GHz in release 1.4), with ``LANES`` = 14. The modem
+carries two instances, one for each OFDM downstream channel, and each instance
+is integrated alone with its own ports. Samples enter from the tuner on the west
+edge, the filtered streams leave for the demodulators on the east edge, the
+register port and the clocks enter on the north edge, and the scan ports lie on
+the south edge. What is seen at the ports is specified in the document Interface
+and in the Downstream channelizer specification, and the floorplan is derived in
+the specification's Floorplan section.
 
 Every figure in these notes names the run that gave it. Release 1.1, the
 metal-only change on 1.0 that the section Release 1.1 describes, is commit
@@ -19,7 +19,8 @@ byte, so the figures of R10 are those of the release. Release 1.2, the 12-lane
 derivative, has a layout and figures of its own, from runs R14 to R16, which
 the section Release 1.2 gives. Release 1.3, the low-power layout, is commit
 ca9dc92, with figures from runs R23 and R24, which the section Release 1.3
-gives.
+gives. Release 1.4, the 1.2 GHz speed grade, has figures from its whole
+sign-off run R27, which the section Release 1.4 gives.
 
 .. list-table::
    :header-rows: 1
@@ -1713,6 +1714,336 @@ for release 1.1, the functional constraints drop the setup exception to
 ``scan_out``, and the timing models carry no arc on ``scan_out``, ``scan_en``
 or ``scan_mode``.
 
+Release 1.4
+-----------
+
+Release 1.4, named ``chz_fast``, is the 14-lane block closed with ``clk_dsp`` at
+833 ps (1.2 GHz) at SS, 0.63 V and 100 C, as a drop-in replacement for release
+1.0 (see the specification, Speed grade). Its RTL is that of release 1.3 with
+the layout revision in ``ID`` set to 3, so its ports, registers, addresses and
+schedule per clock cycle are those of release 1.3, and so is its throughput per
+1,000 cycles of ``clk_dsp``. It keeps the outline, pins, M9 supply straps, clock
+uncertainties, resets and port budgets of release 1.0. The budgets keep their
+values in picoseconds, since they are the neighbours' own delays. The sections
+above hold for it except where this section gives other figures. Its ``ID``
+reads 0x43485A3E, and its ``scan_out`` is low while ``scan_mode`` is low, as in
+release 1.3. The cell is named ``chz`` in every view, so a top level reads the
+views of one release only.
+
+It is built like release 1.3, in a tree of its own (``build/fast/tree``, with
+its results in ``build/fast/work``), from release 1.3's patch and then
+``derivative/fast.patch``. The layout keeps the core, pin places, clock tree
+settings and memory clock gates of release 1.3, but placement and repairs no
+longer trade setup slack for power. Its figures come from R27, the whole
+sign-off of ``make fast-signoff SIGNOFF_ARGS=--record`` on the files of commit
+cbd97cb, which gave SIGNOFF PASS and whose figures commit aabd2af records. R27
+ran without the release bars.
+
+Drop-in
+~~~~~~~
+
+The own check ``drop-in`` compared the routed DEF of R27 with that of release
+1.0, built by the same ``make``, and found no difference in the die of 183.654
+by 123.120 um, in the 210 signal pins with their layers and boxes, or in the 243
+shapes of the two supply pins. The tables of the sections Pins and Supplies
+therefore hold unchanged. The macros moved inside the outline. As in release
+1.3, the lowest bank of each column stands 4.32 um higher than in release 1.0,
+and in R27 both bank columns lie 1.566 um further east. A top level sees none
+of this.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+In R27 the block drew 77.1 mW on the testbench's workload at TT, with
+``clk_dsp`` at 833 ps (the bench drives it at 0.834 ns). The memories took
+47.8 mW, of which 31.2 mW are the fixed figures of the grade's limits, and the
+logic 29.3 mW, with 1.1 mW of leakage in all. The fixed figures are those of
+release 1.0 scaled with the clock, 3.6 mW for each bank and 6.0 mW for the
+store. ``python3 scripts/power_breakdown.py`` splits the logic into 4.7 mW in
+the clock network, 14.6 mW in the registers and 10.0 mW in combinational logic.
+At 0.70 V the block draws 110.2 mA through each rail, against 109.9 mA for
+release 1.0. Its power lies within the grade's goal of 92.3 mW, which is release
+1.0's energy a cycle at 1.2 GHz. The static drop from the M9 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop in the block (R27)
+     - share of the supply
+     - where
+     - left within 2% (14.0 mV)
+   * - ``VDD``
+     - 7.34 mV
+     - 1.05%
+     - history bank 4
+     - 6.66 mV
+   * - ``VSS``
+     - 7.62 mV
+     - 1.09%
+     - history bank 4
+     - 6.38 mV
+
+Where the 2% limit holds for the block and the top together, the top may drop
+at most 6.66 mV on ``VDD`` and 6.38 mV on ``VSS`` at the block's pins, at
+110.2 mA a rail. The analysis feeds every M9 pin at the full supply, as for
+release 1.0. The memories' power is an estimate, and so are the current and the
+drop.
+
+Clocks and clock trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_dsp`` has a period of 833 ps with the uncertainties of release 1.0, 30 ps
+for setup and 8 ps for hold. ``clk_cfg`` keeps its 5.0 ns, and the shift mode
+its 10 ns on both clocks. The clock pins are those of release 1.0, and the tree
+is built as in release 1.3, of ``BUFx4f``, ``BUFx6f`` and ``BUFx12f``, with
+every memory's clock behind its own clock gate and a buffer. Each reset is
+still held for at least three cycles of its clock, so the 3 ns of ``rst_dsp_n``
+in the section Resets cover release 1.4 as well. ``make fast-clock-report`` gave
+these figures on the routed layout of R27, with the constraints' driver at each
+clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - sinks
+     - late arrival, least / mean / most (ps)
+     - early arrival, least (ps)
+     - skew (ps)
+   * - ``clk_dsp``, registers
+     - SS
+     - 11,405
+     - 224.2 / 240.0 / 254.3
+     - 187.4
+     - 30.1
+   * - ``clk_dsp``, memories
+     - SS
+     - 8
+     - 224.1 / 228.7 / 232.7
+     - 189.7
+     - 8.6
+   * - ``clk_cfg``, registers
+     - SS
+     - 83
+     - 126.1 / 132.8 / 134.9
+     - 108.6
+     - 8.8
+   * - ``clk_dsp``, registers
+     - FF
+     - 11,405
+     - 128.8 / 139.8 / 148.9
+     - 109.1
+     - 20.1
+   * - ``clk_dsp``, memories
+     - FF
+     - 8
+     - 130.7 / 134.3 / 137.4
+     - 112.1
+     - 6.7
+   * - ``clk_cfg``, registers
+     - FF
+     - 83
+     - 73.6 / 75.8 / 77.1
+     - 63.6
+     - 3.5
+
+In the sign-off timing of R27 the worst setup slack at SS was +40.4 ps, from a
+lane's pre-adder register into its multiplier's carry-save register, and the
+worst hold slack was +19.6, +13.2 and +7.3 ps at SS, TT and FF. The insertion of
+``clk_dsp`` at SS was 219.5 ps with 24.4 ps of skew, and the worst clock slew at
+TT was 32.8 ps (limit 60 ps). The port registers lay within 9.5 ps of the mean
+arrival of ``clk_dsp`` and within 3.2 ps of that of ``clk_cfg`` at SS.
+
+Port timing at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets, drivers and loads are those of the section Port timing, in
+picoseconds: 400 ps before the pin for the sample input, 450 ps and 500 ps
+after it for the OFDM and SC-QAM outputs, and 2.0 ns on the register port, each
+counted from the mean clock arrival. They are the delays of the block's
+neighbours, so a top level that met them with release 1.0 keeps its paths to
+and from the block as they are, and times them with ``clk_dsp`` at 833 ps. The
+shorter period is taken inside the block. Of the 833 ps, 433 ps are left from
+the sample input pins to their registers, and 383 ps and 333 ps from the
+registers to the OFDM and SC-QAM output pins, against 600, 550 and 500 ps at
+1.0 GHz. The register port's clock and budgets are unchanged.
+
+The views give the mean arrival at the registers and the clock tree paths of
+the models from the pin itself, with no driver, as for release 1.0 (R27). The
+top balances its tree to the mean arrival of the corner it times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival at the registers (ps)
+     - clock tree path in the model, least to most (ps)
+     - shortest period in the model (ps)
+   * - ``clk_dsp``
+     - SS
+     - 204.3
+     - 183.0 to 225.6
+     - 792.7
+   * - ``clk_cfg``
+     - SS
+     - 107.3
+     - 101.1 to 113.6
+     - 537.5
+   * - ``clk_dsp``
+     - FF
+     - 122.1
+     - 108.0 to 135.1
+     - 443.2
+   * - ``clk_cfg``
+     - FF
+     - 63.6
+     - 60.4 to 66.6
+     - 337.8
+
+The views check of R27 read the models against the budgets with ``clk_dsp`` at
+833 ps and passed. The slack of each group's worst port is given through the
+models and from the flow's own port files (``chz_ss_ports.txt``,
+``chz_ff_ports.txt``), in ps. ``scan_in`` is shown with its hold in the
+functional mode alone, since the shift mode has no model, and ``scan_out`` has
+no arc (see Views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - corner
+     - setup slack, model / own
+     - hold slack, model / own
+   * - sample input
+     - SS
+     - 151.1 / 126.7
+     - 78.6 / 59.6
+   * - OFDM output
+     - SS
+     - 194.8 / 182.3
+     - 81.7 / 63.0
+   * - SC-QAM output
+     - SS
+     - 146.2 / 133.6
+     - 80.9 / 62.3
+   * - register port inputs
+     - SS
+     - 2,638.6 / 2,627.7
+     - 45.2 / 31.1
+   * - register port outputs
+     - SS
+     - 2,641.5 / 2,649.9
+     - 123.0 / 121.5
+   * - ``scan_in``, ``clk_dsp`` chains
+     - SS
+     -
+     - 95.1 / 76.2
+   * - ``scan_in``, ``clk_cfg`` chain
+     - SS
+     -
+     - 54.2 / 35.6
+   * - sample input
+     - FF
+     - 268.8 / 264.0
+     - 27.4 / 9.8
+   * - OFDM output
+     - FF
+     - 270.4 / 256.0
+     - 40.3 / 38.3
+   * - SC-QAM output
+     - FF
+     - 217.8 / 203.5
+     - 39.9 / 37.9
+   * - register port inputs
+     - FF
+     - 2,740.6 / 2,735.3
+     - 14.2 / 6.8
+   * - register port outputs
+     - FF
+     - 2,748.7 / 2,752.9
+     - 56.8 / 56.3
+   * - ``scan_in``, ``clk_dsp`` chains
+     - FF
+     -
+     - 41.9 / 24.6
+   * - ``scan_in``, ``clk_cfg`` chain
+     - FF
+     -
+     - 26.3 / 15.4
+
+The least setup slack at a port is that of ``smp_in_valid`` at SS, 126.7 ps in
+the flow's port file. The smallest margin is the hold of the register port's
+inputs at FF, at ``cfg_addr[4]``, which is also the block's worst hold in the
+sign-off of R27, +7.3 ps, against 6.8 ps in the flow's port file and 14.2 ps
+through the model. These figures count the delay of the assumed driver, so the
+top's path to these pins must take at least as long as that driver alone, as
+for release 1.0.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has the 16 chains, the modes and the test ports of release 1.0,
+stitched anew on this layout. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The order differs from those of releases 1.0 and 1.3, so a
+top's test program takes the chain order view ``chz_scan_chains.txt`` of R27,
+which is handed over with the netlist. Its column ``scan_out_gate`` names
+``scan_mode`` for every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (R27)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 5, 7 to 14
+     - ``clk_dsp``
+     - 760
+     - true
+   * - 6
+     - ``clk_dsp``
+     - 761
+     - inverted
+   * - 15
+     - ``clk_cfg``
+     - 79
+     - inverted
+
+Each ``scan_out`` port is driven by a buffer from an AND of the chain's last
+flop and ``scan_mode``, as in release 1.3. The first and last flops of every
+``clk_dsp`` chain lie within 3.5 um of their pins, and the farthest is the
+first flop of chain 7. The flops of chain 15 sit by the register port on the
+north edge. In R27 the scan shift check shifted all 16 chains of the routed
+netlist, 4,792 bits out, with no wrong or unknown bit, and every ``scan_out``
+bit was known and low after reset in functional mode. The shift mode had
++5,602.6 ps of setup slack at SS and +9.3 ps of hold at FF.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 540 spare gates in 54 groups of ten, with the cells, names
+and rules of the section Spare cells, placed anew on this layout. They are
+1.08% of the 49,798 cells of the routed layout of R27. The flow plans 54 groups
+here, where releases 1.0 and 1.3 place 50, because timing repair at 833 ps adds
+cells. ``make fast-checks`` found every group complete with its inputs on its
+own tie net in R27, as the placement check had on the placed layout.
+
+Views
+~~~~~
+
+``make fast-views`` builds the hand-off views into ``build/fast/work/views``,
+with the files of the section Hand-off views. The first line of the manifest
+reads ``release 1.4, the 1.2 GHz speed grade chz_fast of the 14-lane block``,
+and every file in it names commit cbd97cb. ``chz_func.sdc`` gives ``clk_dsp``
+a period of 833 ps. ``make fast-views-check`` checks the views as ``make
+views-check`` does for release 1.0, with ``clk_dsp`` at 833 ps, and it passed
+in R27. As for release 1.3, the functional constraints drop the setup
+exception to ``scan_out``, and the timing models carry no arc on ``scan_out``,
+``scan_en`` or ``scan_mode``.
+
 Estimates
 ---------
 
@@ -1731,9 +2062,10 @@ the specification added. Every figure that rests on them is therefore an estimat
 What the top provides
 ---------------------
 
-- ``clk_dsp`` at 1.0 GHz and ``clk_cfg`` at 200 MHz, each running whenever its
-  reset is asserted, with jitter within the block's clock uncertainty, and a
-  tree balanced to the mean clock arrival of each corner. The top's timing
+- ``clk_dsp`` at 1.0 GHz (at 1.2 GHz, a period of 833 ps, for release 1.4) and
+  ``clk_cfg`` at 200 MHz, each running whenever its reset is asserted, with
+  jitter within the block's clock uncertainty, and a tree balanced to the mean
+  clock arrival of each corner. The top's timing
   applies the block's uncertainties and a 5% derate to the models' delays.
 - ``VDD`` and ``VSS`` on every M9 strap, with a drop at the pins within the
   share of the IR-drop budget above.
