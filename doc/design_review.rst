@@ -232,8 +232,9 @@ Later changes
 
 After the reviews the layout of release 1.0 changed in four ways, and the RTL
 did not. Release 1.1 then changed the logic of that layout in its metal layers
-alone, release 1.2 builds the same RTL at 12 lanes on a layout of its own, and
-release 1.3 builds the 14-lane block again with a patched RTL for less power.
+alone, release 1.2 builds the same RTL at 12 lanes on a layout of its own,
+release 1.3 builds the 14-lane block again with a patched RTL for less power,
+and release 1.4 closes that block at 1.2 GHz.
 Each change is checked against the findings above that it touches.
 
 .. list-table::
@@ -335,3 +336,19 @@ Each change is checked against the findings above that it touches.
        slice report and the router on the core of release 1.0, all in ``make
        lp-signoff``
      - passes (R23)
+   * - Release 1.4, the speed grade of the 14-lane block: release 1.3's RTL,
+       with only the layout revision in ``ID`` changed, synthesized and laid
+       out with ``clk_dsp`` at 833 ps, without the power trades of release
+       1.3's placement, on release 1.0's core, pins and supply straps
+     - a faster grade of the block. Release 1.3 misses 833 ps by 96.9 ps at
+       225 register-to-register endpoints, from sizing and threshold rather
+       than logic depth (run R25). No pipeline stage, latency, schedule or
+       memory access changes, so the change needs no review of its own
+     - DR-12: the accumulate stays a one-cycle loop with its parallel-prefix
+       adder, and its endpoints (``acc``, ``dump``) have at least 101.0 ps of
+       slack at 833 ps. DR-5, DR-8 and DR-9 to DR-11 as for release 1.3: the
+       bench's reset and enable runs, the gate-level runs from random starts,
+       the four-state simulation, the crossing check, ``scan-ends``, the slice
+       report and the router, all in ``make fast-signoff``. The bench runs at
+       833 ps, and the routed netlist is proved equal to the patched RTL
+     - passes (R27)
