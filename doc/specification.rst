@@ -1954,7 +1954,7 @@ constraints and the flow, and run R26 measures each at placement.
 - Placement and repairs take the defaults of release 1.0: power is not priced
   and no setup slack is traded for power after the placement's repair. With
   those trades the routed worst slack was 18.5 ps, and without them 35.0 ps, by
-  the flow's own timing (R26).
+  the flow's own timing, for 1.8 mW more on the workload (R26).
 - The flow plans 54 spare groups, since timing repair at 833 ps adds cells and
   50 groups fell just below 1% of them.
 

@@ -291,3 +291,41 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,247, 8,247, 7,272.6, 7,980.5
      - r24_release
+   * - R25
+     - cf4f4a1, with the survey scripts uncommitted; the layout of ca9dc92
+     - 14
+     - release 1.3's routed layout and a fresh placement of its netlist, timed
+       at 833 ps
+     - -96.9 (routed), +16.6 (placed)
+     - -5,442.6, 0
+     - +26.0 / not timed (routed), +17.2 / not timed (placed)
+     -
+     -
+     - 7,980.5 (routed)
+     - r25_timing_survey
+   * - R26
+     - cf4f4a1 (C), cbd97cb (D)
+     - 14
+     - the speed grade's changes at placement and to GDS; C's whole sign-off
+       failed on the spare cells and the missing record
+     - +16.6, +16.0, +33.4 placed (A, B, D); +18.5, +20.9, +35.0 routed (B, C,
+       D); +24.8 at C's sign-off
+     - 0
+     - +17.2 / +1.7, +17.1 / +2.5, +13.5 / +1.9 placed; +25.2 / +8.8, +24.6 /
+       +8.2, +20.0 / +7.2 routed
+     - 0 router violations
+     - 0 (C)
+     - 7,664.1, 7,901.3, 8,086.3 placed; 8,140.2, 8,196.6, 8,318.9 routed
+     - r26_fast_changes
+   * - R27
+     - cbd97cb, recorded at aabd2af
+     - 14
+     - whole sign-off of the speed grade at 833 ps, SIGNOFF PASS; every own
+       check passed
+     - +40.4
+     - 0
+     - +19.6 / +7.3
+     - 0 router violations
+     - 0
+     - 8,318.9
+     - r27_fast_signoff
