@@ -203,6 +203,23 @@ EQUIV_NETLIST=build/flow/results/asap7/chz/base/6_final.v``, 24 s):
 
    Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ... control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 8
 
+Own checks at 833 ps
+--------------------
+
+The views check takes the period of ``clk_dsp`` from the tree's make, which sets
+833 ps for the grade (1,000 ps elsewhere). On R27's layout, ``make
+fast-checks-faults CHECK_STAGE=route`` failed every check on its bad input, the
+four views faults among them, and ended with status 0. The same views with the
+period set to 500 ps on the command line fail the budgets, which shows the
+period reaching the check:
+
+::
+
+   FAIL slow sample_in: setup slack -181.9 ps against the budget
+   FAIL slow ofdm_out: setup slack -138.2 ps against the budget
+   FAIL slow scqam_out: setup slack -186.8 ps against the budget
+   views check: 6 problems FAIL
+
 What failed or went unchecked
 -----------------------------
 
