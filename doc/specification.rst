@@ -1931,7 +1931,7 @@ Release 1.3's routed layout misses 833 ps by 96.9 ps at 225 endpoints (run
 R25). Every failing path runs from a register to a register inside the
 rotator, the lanes, the bank interface, the halfband filter or the scheduler,
 or from the register port's frequency words and the halfband into the
-rotator. No port, memory, clock-gate enable or macro input fails. The worst
+rotator and from the scheduler into the bank interface. No port, memory, clock-gate enable or macro input fails. The worst
 paths are the scheduler's swap subtraction (``swap_difference``) and the
 rotator's phase accumulators, 18 and 24 cells deep with under 5 ps of wire
 delay. The miss is one of sizing and threshold, not of logic depth or wire.
