@@ -329,3 +329,15 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,318.9
      - r27_fast_signoff
+   * - R28
+     - aabd2af (release 1.4)
+     - 14, 14, 12, 14, 14
+     - release run of all five releases from a clean clone, SIGNOFF PASS for
+       each with the release bars
+     - +65.1, +65.1, +58.2, +70.1, +40.4 (at 833 ps)
+     - 0
+     - +18.0 / +5.8, +17.9 / +5.7, +22.5 / +5.1, +26.0 / +7.9, +19.6 / +7.3
+     - 0 router violations
+     - 0
+     - 8,246.8, 8,246.8, 7,272.6, 7,980.5, 8,318.9
+     - r28_release
