@@ -351,4 +351,4 @@ Each change is checked against the findings above that it touches.
        the four-state simulation, the crossing check, ``scan-ends``, the slice
        report and the router, all in ``make fast-signoff``. The bench runs at
        833 ps, and the routed netlist is proved equal to the patched RTL
-     - passes (R27)
+     - passes (R27, R28)

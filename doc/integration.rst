@@ -1736,8 +1736,9 @@ its results in ``build/fast/work``), from release 1.3's patch and then
 settings and memory clock gates of release 1.3, but placement and repairs no
 longer trade setup slack for power. Its figures come from R27, the whole
 sign-off of ``make fast-signoff SIGNOFF_ARGS=--record`` on the files of commit
-cbd97cb, which gave SIGNOFF PASS and whose figures commit aabd2af records. R27
-ran without the release bars.
+cbd97cb, which gave SIGNOFF PASS and whose figures commit aabd2af records.
+Release 1.4 is commit aabd2af: its release run R28 rebuilt the same layout byte
+for byte in a clean clone and signed it off with the release bars.
 
 Drop-in
 ~~~~~~~
