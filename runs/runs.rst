@@ -341,3 +341,14 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 8,246.8, 8,246.8, 7,272.6, 7,980.5, 8,318.9
      - r28_release
+   * - R29
+     - aabd2af (release 1.4)
+     - 14
+     - DRC draws on the speed grade's layout, seeds 2 to 6, each passed
+     -
+     -
+     -
+     -
+     - 0 in judged rules; 159 of 247 windows reached
+     -
+     - r29_fast_drc_draws
