@@ -229,8 +229,8 @@ What failed or went unchecked
   and 105 were proved equivalent.
 - Coverage misses two lines and one branch of ``rtl/regs.sv`` (193 and 194),
   which release 1.3's runs reached. The bars of 90% hold.
-- The DRC deck drew 50 of the 247 windows, and no further draws were made on
-  this layout.
+- The DRC deck drew 50 of the 247 windows. Run record R29 drew five more
+  seeds on this layout, which reached 159 windows, all passing.
 - Hold at FF is +7.3 ps and rests, as in every release, on the assumed
   ``BUFx2`` driver at the ports.
 - Power, the IR drop and the timing of paths through the memories rest on the
