@@ -272,6 +272,10 @@ def main():
     banks = args.lanes // 2
 
     sync_patterns = read_setting(args.config, "SYNCHRONIZER_PATTERNS")
+    # a cost-reduced outline starts placement at a higher utilization than the requirements' 56%
+    utilization_goal = float(read_setting(args.config, "FLOORPLAN_UTILIZATION", [str(UTILIZATION)])[0])
+    if not 0.4 <= utilization_goal <= 0.8:
+        sys.exit(f"floorplan: FLOORPLAN_UTILIZATION = {utilization_goal}, not between 0.4 and 0.8")
     store_band = read_setting(args.config, "FLOORPLAN_STORE", ["west"])[0]
     if store_band not in ("west", "spine"):
         sys.exit(f"floorplan: FLOORPLAN_STORE = {store_band}, not west or spine")
@@ -319,13 +323,13 @@ def main():
 
     # core from utilization, with end caps on each row piece and taps in a checkerboard
     # over every second row
-    core_area = (cell_area + macro_area) / UTILIZATION
+    core_area = (cell_area + macro_area) / utilization_goal
     for _ in range(4):
         width = math.sqrt(core_area * ASPECT)
         rows = round(core_area / width / row_h)
         macro_rows = (bank_count * bank_h + store_h) / row_h
         taps = 2 * rows + macro_rows + rows * width / (4 * TAP_DISTANCE)
-        core_area = (cell_area + taps * tap_w * tap_h + macro_area) / UTILIZATION
+        core_area = (cell_area + taps * tap_w * tap_h + macro_area) / utilization_goal
     # eight rows (2.16 um) is the least step on both the row grid and the M4 tracks, so
     # macros flush with the core's edges keep their pins on track.
     rows = ROW_STEP * round(math.sqrt(core_area / ASPECT) / row_h / ROW_STEP)

@@ -134,7 +134,11 @@ def check_outline(check, plan, start):
                  f"{ratio:.3f} east-west to north-south, allowed {RATIO_RANGE[0]} to {RATIO_RANGE[1]}")
 
 
-def check_utilization(check, plan, start, masters):
+def check_utilization(check, settings, plan, start, masters):
+    allowed = UTILIZATION_RANGE
+    if settings.get("FLOORPLAN_UTILIZATION"):
+        goal = 100 * float(settings["FLOORPLAN_UTILIZATION"])
+        allowed = (goal - 1.0, goal + 1.0)
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
@@ -147,9 +151,9 @@ def check_utilization(check, plan, start, masters):
             cells += area(masters, component["master"])
     utilization = 100 * (cells + macros) / core_area
     check.report("utilization at the start of placement",
-                 UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
+                 allowed[0] <= utilization <= allowed[1],
                  f"{utilization:.2f}% ({cells:.1f} um2 of cells with taps and ties, {macros:.1f} um2 of macros, "
-                 f"core {core_area:.1f} um2), allowed {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}%")
+                 f"core {core_area:.1f} um2), allowed {allowed[0]:g} to {allowed[1]:g}%")
 
 
 def boxes_overlap(a, b, tolerance=1e-6):
@@ -514,7 +518,7 @@ def main():
 
     check = Check()
     check_outline(check, plan, start)
-    check_utilization(check, plan, start, masters)
+    check_utilization(check, settings, plan, start, masters)
     check_macros(check, plan, placed, masters)
     check_pins(check, plan, placed)
     if order is not None:
