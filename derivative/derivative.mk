@@ -27,6 +27,16 @@ FAST_PATCHES := $(LOWPOWER_PATCH) derivative/fast.patch
 FAST_DIR := build/fast
 FAST_TREE := $(FAST_DIR)/tree
 
+# the cost-reduced outline of release 1.5 is release 1.3's design laid out at 70% utilization,
+# built from release 1.3's patch and then its own, in a tree of its own. it is a new footprint,
+# so no check compares it with release 1.0's layout.
+COMPACT_NAME := chz_compact
+COMPACT_LANES := 14
+COMPACT_RELEASE := 1.5
+COMPACT_PATCHES := $(LOWPOWER_PATCH) derivative/compact.patch
+COMPACT_DIR := build/compact
+COMPACT_TREE := $(COMPACT_DIR)/tree
+
 ifeq ($(wildcard derivative.txt),)
 
 # the project's root
@@ -78,6 +88,21 @@ fast-signoff: fast-tree $(FLOW_RESULTS)/6_final.def
 fast-function: fast-tree
 	@$(MAKE) --no-print-directory -C $(FAST_TREE) derivative-function
 
+.PHONY: compact-tree compact-signoff compact-function
+compact-tree:
+	@python3 scripts/derivative_tree.py --root . $(addprefix --patch ,$(COMPACT_PATCHES)) --lanes $(COMPACT_LANES) \
+	  --name $(COMPACT_NAME) --tree $(COMPACT_TREE)
+
+# make compact-TARGET makes TARGET in the cost-reduced layout's tree, for example compact-place
+compact-%: compact-tree
+	@$(MAKE) --no-print-directory -C $(COMPACT_TREE) $*
+
+compact-signoff: compact-tree
+	@$(MAKE) --no-print-directory -C $(COMPACT_TREE) derivative-signoff
+
+compact-function: compact-tree
+	@$(MAKE) --no-print-directory -C $(COMPACT_TREE) derivative-function
+
 else
 
 # the derivative's tree
@@ -90,6 +115,9 @@ else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(FAST_NAME))
 DERIVATIVE_NAME := $(FAST_NAME)
 VIEWS_TITLE = release $(FAST_RELEASE), the 1.2 GHz speed grade $(FAST_NAME) of the 14-lane block
 export VIEW_DSP_PERIOD := 833
+else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(COMPACT_NAME))
+DERIVATIVE_NAME := $(COMPACT_NAME)
+VIEWS_TITLE = release $(COMPACT_RELEASE), the cost-reduced outline $(COMPACT_NAME) of the 14-lane block
 else
 VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
 endif
@@ -122,6 +150,8 @@ derivative-function:
 # short bursts and no address of the absent third channel, so replay and channel-regs cover them.
 ifneq ($(filter $(DERIVATIVE_NAME),$(LOWPOWER_NAME) $(FAST_NAME)),)
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends drop-in
+else ifeq ($(DERIVATIVE_NAME),$(COMPACT_NAME))
+DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends
 else
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends channel-regs replay
 endif

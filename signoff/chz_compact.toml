@@ -1,0 +1,74 @@
+# the cost-reduced outline of release 1.5, run from its own tree (make compact-signoff), whose RTL,
+# bench constants, constraints and flow settings are those of release 1.3's patch and then the
+# outline's own
+include = "signoff/chz_compact.limits.toml"
+name = "chz_compact"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/chz.v"
+def = "build/flow/results/asap7/chz/base/6_final.def"
+gds = "build/flow/results/asap7/chz/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chz_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "outside reset pins, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "scan_mode takes the reset pins past their synchronizers in test mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+to = ["u_regs.command_we", "u_regs.command_addr", "u_regs.command_wdata"]
+reason = "held by clk_cfg until acknowledged, and taken once by clk_dsp after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.cfg_rdata"]
+reason = "changes only while the acknowledge is low, and is taken by clk_cfg after the synchronized acknowledge"
+
+[power]
+mode = "func"
+
+# the main bench keeps to the ports, so that it also runs on the netlists. this RTL-only build adds a probe
+# to every clock gate, which sees a gate left open while the block is idle.
+[[extra_bench]]
+top = "chz_tb"
+files = ["tb/gate_watch.sv", "tb/gate_probe.sv", "tb/chz_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=enables +gate_probes"]
