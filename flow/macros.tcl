@@ -53,6 +53,14 @@ set columns [list \
 # edge, so that the ends of scan chains whose pins lie under a bank can sit beside their pins
 set south_gap [expr {[info exists ::env(BANK_SOUTH_GAP)] && $::env(BANK_SOUTH_GAP) ne "" ? $::env(BANK_SOUTH_GAP) : 0}]
 
+# with BANK_SECOND_COLUMN_SLOTS the second column's banks stand level with the first column's
+# banks of those indexes, and the heights that they leave free form one corridor across it
+set second_slots [expr {[info exists ::env(BANK_SECOND_COLUMN_SLOTS)] ? $::env(BANK_SECOND_COLUMN_SLOTS) : ""}]
+if {$second_slots ne "" && [llength $second_slots] != [llength [lindex $columns 1 1]]} {
+  utl::error FLW 903 "BANK_SECOND_COLUMN_SLOTS names [llength $second_slots] slots for [llength [lindex $columns 1 1]] banks"
+}
+
+set first_heights {}
 foreach column $columns {
   lassign $column column_lx members
   set x [snap [expr {$column_lx + $halo}] $::floorplan(core_lx) $site_width]
@@ -60,6 +68,14 @@ foreach column $columns {
   set index 0
   foreach bank $members {
     set y [snap [expr {$::floorplan(core_uy) - $bank_height - $index * $pitch}] $::floorplan(core_ly) $macro_step]
+    if {$column_lx == $::floorplan(column0_lx)} {
+      lappend first_heights $y
+    } elseif {$second_slots ne ""} {
+      set y [lindex $first_heights [lindex $second_slots $index]]
+      if {$y eq ""} {
+        utl::error FLW 904 "BANK_SECOND_COLUMN_SLOTS names slot [lindex $second_slots $index], which the first column lacks"
+      }
+    }
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation MY
     keep_hold_room $bank $::floorplan(hold_room_bank)
     incr index
