@@ -87,7 +87,7 @@ FLOW_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 FLOW_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
   $(addprefix $(FLOW_ROOT)/flow/,config.mk fill.tcl antennas.tcl)
 FLOW_ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SDC) \
-  $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl antennas.tcl) $(ECO_SPEF_FILES)
+  $(addprefix $(FLOW_ROOT)/flow/,config.mk eco.tcl extract.tcl antennas.tcl) $(ECO_SPEF_FILES)
 FLOW_FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
   $(addprefix $(FLOW_ROOT)/flow/,config.mk final_report.tcl)
 
@@ -134,7 +134,8 @@ $(FLOW_RESULTS)/5_4_eco.sha: $(FLOW_ECO_INPUTS) FORCE
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco.sha
 	rm -f $@
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF_FILES='$(abspath $(ECO_SPEF_FILES))' ECO_REPAIR_ARGS='$(PNR_ECO_REPAIR_ARGS)'
+	  ECO_SPEF_FILES='$(abspath $(ECO_SPEF_FILES))' ECO_REPAIR_ARGS='$(PNR_ECO_REPAIR_ARGS)' \
+	  ECO_EXTRACT_LEFS='$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)'
 	test -f $@
 
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_RESULTS)/5_4_eco.odb
