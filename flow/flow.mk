@@ -312,6 +312,14 @@ $(FLOW_WORK)/placement.png $(FLOW_WORK)/congestion.png &: $(FLOW_RESULTS)/3_plac
 .PHONY: placement-picture
 placement-picture: $(FLOW_WORK)/placement.png
 
+# cell density by band and lane strip, global-route overflow by layer and band, and the pin
+# pitch along each edge, of the placed and globally routed design
+.PHONY: density-report
+density-report: $(FLOW_RESULTS)/5_1_grt.odb
+	python3 $(FLOW_ROOT)/scripts/density_report.py --floorplan $(FLOW_PLAN)/floorplan.json \
+	  --def $(FLOW_RESULTS)/3_place.odb.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --grt-log $(FLOW_LOGS)/5_1_grt.log --congestion $(FLOW_REPORTS)/congestion.rpt
+
 .PHONY: picture
 picture: $(FLOW_WORK)/layout.png
 
