@@ -240,8 +240,8 @@ slice-report: $(FLOW_RESULTS)/6_final.def
 
 # whole sign-off: every stage to GDS and the views, the sign-off command, then the project's
 # own checks on the routed layout, and the same for the metal-only change, the 12-lane
-# derivative, the low-power layout and the 1.2 GHz speed grade after it. every step runs, and
-# the target fails if any failed.
+# derivative, the low-power layout, the 1.2 GHz speed grade and the cost-reduced outline after
+# it. every step runs, and the target fails if any failed.
 SIGNOFF_CORES ?= 12
 # --record after a change that moves the main figures, --release for a release
 SIGNOFF_ARGS ?=
@@ -261,4 +261,5 @@ signoff: gds views
 	$(MAKE) --no-print-directory l12-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory lp-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fast-signoff || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory compact-signoff || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]

@@ -65,6 +65,13 @@ reason = "changes only while the acknowledge is low, and is taken by clk_cfg aft
 [power]
 mode = "func"
 
+# the layout keeps release 1.3's power trades in placement and repairs, so its logic is held to
+# release 1.3's own bound, 85% of release 1.0's 28.0458 mW (run R19)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.839
+
 # the main bench keeps to the ports, so that it also runs on the netlists. this RTL-only build adds a probe
 # to every clock gate, which sees a gate left open while the block is idle.
 [[extra_bench]]
