@@ -17,6 +17,25 @@ chz,setup_slack_ns,0.065061
 chz,synth_cells,43170
 chz,timed_endpoints,47448
 chz,wire_length_um,290449
+chz_compact,bench_ofdm_out_per_kcycle,204.8
+chz_compact,bench_samples_in_per_kcycle,409.6
+chz_compact,bench_scqam_out_per_kcycle,12.8
+chz_compact,bench_window_begin_ns,6928.5
+chz_compact,bench_window_end_ns,33178.5
+chz_compact,cell_area_um2,7922.83
+chz_compact,core_area_um2,16837.5
+chz_compact,die_area_um2,18000.6
+chz_compact,excepted_endpoints,3464
+chz_compact,exceptions,31
+chz_compact,hold_slack_ns,0.009776
+chz_compact,logic_power_mw,22.8774
+chz_compact,max_delays_ns,11
+chz_compact,period_ns,1
+chz_compact,power_mw,63.0913
+chz_compact,setup_slack_ns,0.041405
+chz_compact,synth_cells,42059
+chz_compact,timed_endpoints,47996
+chz_compact,wire_length_um,298450
 chz_eco,bench_ofdm_out_per_kcycle,204.8
 chz_eco,bench_samples_in_per_kcycle,409.6
 chz_eco,bench_scqam_out_per_kcycle,12.8
