@@ -352,3 +352,43 @@ before the clock tree use ideal clocks and estimated wires.
      - 0 in judged rules; 159 of 247 windows reached
      -
      - r29_fast_drc_draws
+   * - R30
+     - 2a8acf4
+     - 14
+     - release 1.3's design at 70% starting utilization with release 1.3's
+       flow settings, to global route
+     - +23.8 placed, +19.7 at global route
+     - 0
+     - +27.7 / +10.1 at global route
+     - 13 edges on M6, each with free tracks
+     -
+     - 8,036.0 at global route
+     - r30_compact_measure
+   * - R31
+     - b30f1f8 (B and D); C from an uncommitted copy of the patch
+     - 14
+     - the outline's changes at global route and to GDS: B banks level with
+       the first column, C without power trades, D slew repaired on the routed
+       layout; B and C through slack, electrical, power, IR and clocks, both
+       failing electrical
+     - +28.8, +68.8 at global route (B, C); +38.1, +72.1 routed (B, C); +41.4,
+       +77.8 at sign-off (B, C)
+     - 0
+     - +25.0 / +10.2, +28.0 / +10.1 at global route; +9.8, +7.4 at FF at
+       sign-off (B, C)
+     - 1 edge on M6 (B, C), with free tracks; 0 router violations
+     -
+     - 7,922.8, 8,043.7 routed (B, C)
+     - r31_compact_changes
+   * - R32
+     - b30f1f8, recorded at a8a2b6c
+     - 14
+     - whole sign-off of the cost-reduced outline, SIGNOFF PASS; every own
+       check passed
+     - +41.4
+     - 0
+     - +25.3 / +9.8
+     - 0 router violations
+     - 0
+     - 7,922.8
+     - r32_compact_signoff
