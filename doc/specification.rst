@@ -2051,6 +2051,237 @@ at 1.2 GHz. The bench's clock rounds to 834 ps at its 1 ps precision, so the
 power of release 1.4 was taken at 834 ps. Its logic draws 29.3 mW at 1.2 GHz, 24.4 pJ a cycle, against 28.0
 pJ for release 1.0 and 23.0 pJ for release 1.3.
 
+Cost-reduced outline
+--------------------
+
+Release 1.5, named ``chz_compact``, is the 14-lane block of release 1.3 laid
+out on a smaller outline, at 70% utilization at the start of placement in
+place of the requirements' 56%, for a die about 20% smaller. Its ports,
+registers, addresses, outputs, schedule per clock cycle, clocks, constraints
+and port budgets are those of release 1.3, from whose patched RTL it is built,
+and it closes at 1.0 GHz with the margins of release 1.0. It is not a drop-in
+replacement for release 1.0. Its pins keep the edges of release 1.0 and their
+order along each edge, but they move with the edges, so a top level places it
+as a new footprint (see the Integration notes, Release 1.5).
+
+Outline
+~~~~~~~
+
+The outline is derived as in the Floorplan section, from release 1.3's
+netlist with its new ``ID`` constant (42,059 cells), at a starting utilization
+of 70% (``FLOORPLAN_UTILIZATION``). The floorplan script gave these figures in
+run R30, and the placement check measured the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after the scan swap
+     - 7,641.1 um2
+   * - tap cells (estimate)
+     - 62.4 um2
+   * - macros, seven ``fakeram7_128x64`` and one ``fakeram7_64x256``
+     - 4,084.2 um2
+   * - core
+     - 159.084 x 105.840 um (392 rows), 16,837.5 um2
+   * - die
+     - 163.404 x 110.160 um, 18,000.6 um2, against 22,611.5 um2 for release 1.0
+   * - aspect ratio of the core
+     - 1.503
+   * - utilization at the start of placement, measured
+     - 70.10%
+
+**Bands.** The bands follow the rules of the Floorplan section. The bank
+columns keep their width, which their banks, halos, hold strips and channel
+set, so the logic bands give up the whole 20.25 um by which the core narrows.
+The common density of the logic bands is 60.4%, against 45.6% in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - from (um)
+     - to (um)
+     - width (um)
+     - contents
+   * - west
+     - 2.160
+     - 45.468
+     - 43.308
+     - halfband, rotator, coefficient store and its logic
+   * - first bank column
+     - 45.468
+     - 70.848
+     - 25.380
+     - banks 0 to 3 and their interface registers
+   * - second bank column
+     - 70.848
+     - 96.228
+     - 25.380
+     - banks 4 to 6 and their interface registers
+   * - spine
+     - 96.228
+     - 108.216
+     - 11.988
+     - crossbar and scheduler
+   * - lane array
+     - 108.216
+     - 160.488
+     - 52.272
+     - the 14 lane strips
+   * - east
+     - 160.488
+     - 161.244
+     - 0.756
+     - formatter
+
+**Macros.** The coefficient store keeps the south-west corner, mirrored so
+that its pins face east. The first column's four banks stand evenly between
+the core's north edge and 4.32 um above its south edge, as in release 1.3, at
+86.40, 60.48, 32.40 and 6.48 um, which leaves channels of 4.32, 6.48 and 4.32
+um. The second column's three banks stand level with the first column's banks
+0, 2 and 3 (``BANK_SECOND_COLUMN_SLOTS``), at 86.40, 32.40 and 6.48 um. The
+heights that they leave free form one corridor from 54.00 to 86.40 um across
+the second column, in line with the first column's middle channel and bank 1,
+and with the crossbar's input registers in the spine. The reason is given
+under What limits the density.
+
+**Lane strips and slice columns.** Each of the 14 strips has 28 rows (7.56
+um), from lane 0 at the north (100.44 to 108.00 um) to lane 13 (2.16 to 9.72
+um). The slice columns start at 108.216 um (crossbar, older sample), 114.804
+(crossbar, newer), 117.936 and 121.068 (operands), 127.062 (pre-adder),
+142.668 (product) and 152.118 (accumulator).
+
+**Pins.** Every pin keeps its edge and its place in the order of release 1.0
+(``flow/pin_order.txt``), in a slot of its own spread over its group's range,
+as in the 12-lane derivative. The ranges follow from the bands: sample input
+52.04 to 106.00 um on the west edge above the store, SC-QAM output 4.16 to
+53.08 um and OFDM output 57.08 to 106.00 um on the east edge, register port
+45.468 to 105.216 um and clocks 106.216 to 110.216 um on the north edge, and
+scan 47.468 to 159.244 um on the south edge.
+
+The power grid, the clock tree, the scan chains with their ends at their pins,
+the ``scan_out`` gate and the spare cells are drawn by the scripts of release
+1.3 over the new core, and the M9 straps keep their width and pitch.
+
+What limits the density
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R30 laid out release 1.3's design at 70% with release 1.3's flow settings.
+It met setup at placement with 23.8 ps to spare, and no endpoint failed. The
+lane strips filled evenly at 69% to 71%, the spine at 65% and the west band at
+61%. What it did not meet was routing: 13 gcell edges on M6 ended one track
+over their adjusted capacity, all in the second bank column over its middle
+bank. Over a bank the only horizontal signal layer is M6. With release 1.3's
+spacing the middle bank of the second column stood across the first column's
+middle channel and across the height of the crossbar's input registers in the
+spine, so the read words of banks 0 and 1 and the write data of bank 5 all
+crossed it on M6.
+
+Each change and why (run R31):
+
+- The second column's banks stand level with the first column's banks 0, 2 and
+  3. The global route then has one edge over its adjusted capacity, as release
+  1.3 had, and setup at global route rose from +19.7 to +28.8 ps.
+- Release 1.3's power trades in placement and repairs are kept. Without them
+  the layout has 36.4 ps more setup slack and draws 1.17 mW more, and its logic
+  would exceed release 1.3's own bound of 23.839 mW. With them the logic draws
+  22.9 mW, and setup at SS is +41.4 ps.
+- The routed-design repair judges slew on parasitics extracted as sign-off
+  extracts them, with the test enables in view (``ECO_REPAIR_DESIGN``). Both
+  modes hold ``scan_en`` and ``scan_mode`` constant, so no earlier repair sees
+  their buffer trees, and at this density one inverter of the ``scan_en`` tree
+  was left 17 ps over the slew limit at SS. The repair gives such a driver a
+  faster threshold of the same size, which changes no wire.
+
+No RTL change was needed, so no pipeline stage, latency, schedule or memory
+access changes, and no timing exception is added.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0x43485A4E: ``LANES`` in bits 3:0 and layout revision
+4 in bits 7:4. Revision 4 is a layout of its own, like revisions 2 and 3. Its
+``scan_out`` bits are low while ``scan_mode`` is low, as in release 1.3.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The outline is built like the speed grade, in a tree of its own,
+``build/compact/tree``, which ``make compact-tree`` lays out from every file
+that git tracks, patched by ``derivative/lowpower.patch`` and then by
+``derivative/compact.patch``. The second patch sets ``REVISION`` to 4, sets
+the bench's expected ``ID`` (one line), and changes the flow settings as
+above. ``make compact-TARGET`` makes a target in the tree, and ``make
+compact-density-report`` prints the density by band and lane strip, the
+global route's usage and overflow by layer and band, and the pin pitch on
+each edge. ``make compact-signoff`` builds the layout to GDS and the hand-off
+views, signs it off with ``signoff/chz_compact.toml`` and runs the own checks
+of the low-power layout on it, except the drop-in check. The configuration
+includes the outline's locked limits, which keep every limit of release 1.0
+and add ``die_area_um2`` at most 18,050 um2 and ``power_mw`` at most 69.2 mW,
+and adds release 1.3's bound on the logic's power as a goal of its own. ``make
+signoff`` runs it after release 1.4. Continuous integration does not run its
+design and bench checks, since it already takes about 19 minutes of its aim of
+20, so they run in ``make signoff`` alone.
+
+Figures
+~~~~~~~
+
+The figures of the outline come from its whole sign-off, run R32, beside
+those of release 1.0 (R19 for the power, R10 and R11 for the rest) and release
+1.3 (R23). Power is at TT on the workload, and the memories' share is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.3
+     - release 1.5
+   * - die area (um2)
+     - 22,611.5
+     - 22,611.5
+     - 18,000.6
+   * - utilization at the start of placement
+     - 56.09%
+     - 55.48%
+     - 70.10%
+   * - setup at SS, hold at FF (ps)
+     - +65.1, +5.8
+     - +70.1, +7.9
+     - +41.4, +9.8
+   * - power, of which memories and logic (mW)
+     - 76.9, 48.8, 28.0
+     - 63.2, 40.2, 23.0
+     - 63.1, 40.2, 22.9
+   * - logic: clock network, registers, combinational logic (mW)
+     - 5.3, 14.6, 8.1
+     - 3.9, 12.1, 7.0
+     - 3.8, 12.1, 6.9
+   * - clock slew at TT, port skew (ps)
+     - 25.3, 10.3
+     - 34.2, 7.3
+     - 35.1, 10.3
+   * - cells synthesized, placed
+     - 43,170, 48,026
+     - 42,068, 48,602
+     - 42,059, 47,766
+   * - SLVT share
+     - 1.0%
+     - 3.6%
+     - 2.8%
+   * - static IR drop, VDD and VSS
+     - 1.09%, 1.08%
+     - 0.89%, 0.86%
+     - 0.95%, 0.90%
+
+The same power flows through a core 21% smaller, and the drop rises only
+from 0.89% to 0.95% on ``VDD``. Sign-off feeds each rail at every M9 strap,
+whose pitch is unchanged, so every cell lies as close to a feed as before.
+
 Filter responses
 ----------------
 
