@@ -174,6 +174,9 @@ functional mode depends on the release:
    * - 3
      - 1.4
      - low, as soon as ``scan_mode`` is low and without a reset
+   * - 4
+     - 1.5
+     - low, as soon as ``scan_mode`` is low and without a reset
 
 Port timing at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -233,9 +236,11 @@ metal revision (see the Downstream channelizer specification, Metal
 revisions). Release 1.2, the 12-lane derivative, has a layout of its own at
 revision 0 (see the Downstream channelizer specification, 12-lane derivative).
 Release 1.3, the low-power layout of the 14-lane block, is revision 2 (see the
-Downstream channelizer specification, Low-power layout), and release 1.4, the
+Downstream channelizer specification, Low-power layout), release 1.4, the
 1.2 GHz speed grade of the 14-lane block, is revision 3 (see the Downstream
-channelizer specification, Speed grade).
+channelizer specification, Speed grade), and release 1.5, the 14-lane block on
+a cost-reduced outline, is revision 4 (see the Downstream channelizer
+specification, Cost-reduced outline).
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +253,9 @@ channelizer specification, Speed grade).
      - ``ID``
      - read
      - 0x43485A00 + (``REVISION`` << 4) + ``LANES``, so 0x43485A0E at revision
-       0, 0x43485A1E at revision 1, 0x43485A2E at revision 2 and 0x43485A3E at
-       revision 3 with 14 lanes, and 0x43485A0C at revision 0 with 12 lanes
+       0, 0x43485A1E at revision 1, 0x43485A2E at revision 2, 0x43485A3E at
+       revision 3 and 0x43485A4E at revision 4 with 14 lanes, and 0x43485A0C at
+       revision 0 with 12 lanes
    * - 0x001
      - ``CTRL``
      - read, write
