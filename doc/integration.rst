@@ -2045,6 +2045,512 @@ in R27. As for release 1.3, the functional constraints drop the setup
 exception to ``scan_out``, and the timing models carry no arc on ``scan_out``,
 ``scan_en`` or ``scan_mode``.
 
+Release 1.5
+-----------
+
+Release 1.5, named ``chz_compact``, is the 14-lane block of release 1.3 on a
+cost-reduced outline, 20.4% smaller than release 1.0's (see the specification,
+Cost-reduced outline). Its RTL is that of release 1.3 with the layout revision
+in ``ID`` set to 4, so its ports, registers, addresses, schedule per clock
+cycle and throughput are those of release 1.3, at 1.0 GHz. It keeps the clocks,
+uncertainties, resets, constraints and port budgets of release 1.0, and the
+pins keep their edges and their order along each edge, but the outline is new
+and the pins move with its edges. It is therefore a new footprint, not a
+drop-in replacement: a top that placed release 1.0 places it anew and routes
+to its pins and straps. The sections above hold for it except where this
+section gives other figures. Its ``ID`` reads 0x43485A4E, and its ``scan_out``
+is low while ``scan_mode`` is low, as in release 1.3. The cell is named ``chz``
+in every view, so a top level reads the views of one release only.
+
+It is built like release 1.4, in a tree of its own (``build/compact/tree``,
+with its results in ``build/compact/work``), from release 1.3's patch and then
+``derivative/compact.patch``. Its figures come from R32, the whole sign-off of
+``make compact-signoff SIGNOFF_ARGS=--record`` on the files of commit b30f1f8,
+which gave SIGNOFF PASS and whose figures commit a8a2b6c records.
+
+What a top that placed release 1.0 changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block's area: 163.404 by 110.160 um, 20.25 um narrower and 12.96 um
+  lower than release 1.0, with the core inset by 2.16 um on every side.
+- Every signal pin's position along its edge, from the table below. Edges,
+  layers and order are those of release 1.0.
+- The M9 straps: 15 of each rail over the new core height, with release 1.0's
+  width, pitch and first centres.
+- The placement grid: the west and east edges carry pins on M6 as well as M4,
+  so the origin's y must be a multiple of 8.64 um, as for release 1.2.
+- The scan chain file, since the chains are stitched anew.
+- The power at the block's pins is that of release 1.3, in a smaller area.
+
+Outline
+~~~~~~~
+
+The die is 163.404 um east to west and 110.160 um north to south (18,000.6
+um2), against 183.654 by 123.120 um for release 1.0. The core is inset by
+2.16 um on every side, and the pins lie on the die edge. The sections Outline
+and orientation and Keep-outs hold for it as for release 1.0. The west and east
+edges carry pins on M6, whose tracks are 0.064 um apart, so the origin's y must
+be a multiple of 8.64 um to put those pins on the top's M6 tracks as well.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every pin lies on the edge that it has in release 1.0, and the pins follow the
+order of release 1.0 along each edge. The placement check of R32 found all 210
+pins in that order, and ``scripts/pin_order.py`` reads the same order from the
+routed DEF of R32 as ``flow/pin_order.txt`` gives. The positions differ,
+because each pin has a slot of its own spread over its group's range (see the
+specification, Cost-reduced outline, Outline). The table is printed by ``make
+compact-pin-table`` from the routed DEF of R32, in the form of the section
+Pins. The pins on M6 are 0.032 um wide and reach 0.069 um into the die, as on
+M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - edge
+     - layer
+     - position (um)
+     - pitch (um)
+     - order along the edge
+   * - ``scq_out_valid``
+     - output
+     - east
+     - M4
+     - 5.484
+     - 
+     - 
+   * - ``scq_out_tag[1:0]``
+     - output
+     - east
+     - M4
+     - 6.828 to 8.268
+     - 1.440
+     - bit 0 first
+   * - ``scq_out_data[31:0]``
+     - output
+     - east
+     - M4, M6
+     - 9.616 to 51.728
+     - 
+     - bit 0 first
+   * - ``ofdm_out_valid``
+     - output
+     - east
+     - M4
+     - 57.804
+     - 
+     - 
+   * - ``ofdm_out_data[31:0]``
+     - output
+     - east
+     - M4, M6
+     - 58.572 to 104.556
+     - 
+     - bit 0 first
+   * - ``cfg_addr[11:0]``
+     - input
+     - north
+     - M5, M7
+     - 46.096 to 103.788
+     - 
+     - not in bit order
+   * - ``cfg_wdata[31:0]``
+     - input
+     - north
+     - M5, M7
+     - 46.864 to 95.628
+     - 
+     - not in bit order
+   * - ``cfg_rdata[31:0]``
+     - output
+     - north
+     - M5, M7
+     - 70.572 to 95.436
+     - 
+     - not in bit order
+   * - ``cfg_we``
+     - input
+     - north
+     - M5
+     - 85.932
+     - 
+     - 
+   * - ``rst_cfg_n``
+     - input
+     - north
+     - M5
+     - 98.604
+     - 
+     - 
+   * - ``cfg_req``
+     - input
+     - north
+     - M7
+     - 99.344
+     - 
+     - 
+   * - ``cfg_ack``
+     - output
+     - north
+     - M7
+     - 100.112
+     - 
+     - 
+   * - ``rst_dsp_n``
+     - input
+     - north
+     - M5
+     - 104.556
+     - 
+     - 
+   * - ``clk_cfg``
+     - input
+     - north
+     - M7
+     - 106.256
+     - 
+     - 
+   * - ``clk_dsp``
+     - input
+     - north
+     - M5
+     - 108.300
+     - 
+     - 
+   * - ``scan_in[15:0]``
+     - input
+     - south
+     - M5, M7
+     - 49.552 to 158.096
+     - 
+     - not in bit order
+   * - ``scan_out[15:0]``
+     - output
+     - south
+     - M5, M7
+     - 52.624 to 154.572
+     - 
+     - not in bit order
+   * - ``scan_en``
+     - input
+     - south
+     - M5
+     - 90.252
+     - 
+     - 
+   * - ``scan_mode``
+     - input
+     - south
+     - M5
+     - 93.516
+     - 
+     - 
+   * - ``smp_in_valid``
+     - input
+     - west
+     - M4
+     - 54.060
+     - 
+     - 
+   * - ``smp_in_data[23:0]``
+     - input
+     - west
+     - M4, M6
+     - 56.268 to 104.940
+     - 
+     - bit 0 first
+
+``cfg_addr[11:0]`` by bit, position along its edge in um:
+
+0: 46.096 M7, 1: 59.408 M7, 2: 62.352 M7, 3: 60.108 M5, 4: 97.932 M5, 5: 97.164 M5, 6: 100.812 M5, 7: 96.396 M5, 8: 101.580 M5, 9: 102.288 M7, 10: 103.788 M5, 11: 103.212 M5
+
+``cfg_wdata[31:0]`` by bit, position along its edge in um:
+
+0: 80.144 M7, 1: 68.364 M5, 2: 63.084 M5, 3: 69.132 M5, 4: 67.600 M7, 5: 66.960 M7, 6: 66.636 M5, 7: 65.296 M7, 8: 95.628 M5, 9: 64.524 M5, 10: 69.900 M5, 11: 46.864 M7, 12: 47.532 M5, 13: 48.272 M7, 14: 49.068 M5, 15: 49.740 M5, 16: 50.508 M5, 17: 51.276 M5, 18: 51.984 M7, 19: 52.752 M7, 20: 52.880 M7, 21: 53.648 M7, 22: 54.348 M5, 23: 60.300 M5, 24: 58.092 M5, 25: 60.972 M5, 26: 65.388 M5, 27: 63.180 M5, 28: 55.116 M5, 29: 55.824 M7, 30: 56.556 M5, 31: 57.324 M5
+
+``cfg_rdata[31:0]`` by bit, position along its edge in um:
+
+0: 93.996 M5, 1: 88.140 M5, 2: 93.328 M7, 3: 86.124 M5, 4: 92.560 M7, 5: 86.796 M5, 6: 94.764 M5, 7: 90.384 M7, 8: 95.436 M5, 9: 91.792 M7, 10: 89.616 M7, 11: 81.680 M7, 12: 72.080 M7, 13: 83.856 M7, 14: 74.256 M7, 15: 80.912 M7, 16: 72.780 M5, 17: 75.756 M5, 18: 71.312 M7, 19: 74.988 M5, 20: 79.404 M5, 21: 77.196 M5, 22: 73.548 M5, 23: 77.964 M5, 24: 84.588 M5, 25: 90.512 M7, 26: 88.332 M5, 27: 82.380 M5, 28: 70.572 M5, 29: 78.732 M5, 30: 83.088 M7, 31: 76.524 M5
+
+``scan_in[15:0]`` by bit, position along its edge in um:
+
+0: 59.436 M5, 1: 118.572 M5, 2: 98.892 M5, 3: 79.212 M5, 4: 56.172 M5, 5: 49.552 M7, 6: 85.548 M5, 7: 62.700 M5, 8: 112.044 M5, 9: 102.160 M7, 10: 158.096 M7, 11: 125.196 M5, 12: 148.236 M5, 13: 144.912 M7, 14: 128.460 M5, 15: 73.644 M5
+
+``scan_out[15:0]`` by bit, position along its edge in um:
+
+0: 121.644 M5, 1: 105.232 M7, 2: 82.284 M5, 3: 69.036 M5, 4: 52.624 M7, 5: 88.812 M5, 6: 65.772 M5, 7: 115.116 M5, 8: 108.560 M7, 9: 154.572 M5, 10: 134.892 M5, 11: 138.156 M5, 12: 151.308 M5, 13: 131.532 M5, 14: 141.456 M7, 15: 76.944 M7
+
+Supplies and drop
+~~~~~~~~~~~~~~~~~
+
+The supply pins are the block's vertical M9 straps, with the widths, pitch and
+offsets of release 1.0, over the new core height. The table is printed by the
+same ``make compact-pin-table`` from the routed DEF of R32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - first centre x (um)
+     - pitch (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 15
+     - 1.600
+     - 9.560
+     - 10.800
+     - 2.151 to 108.009
+   * - ``VSS``
+     - M9
+     - 15
+     - 1.600
+     - 4.160
+     - 10.800
+     - 2.151 to 108.009
+
+
+In R32 the block drew 63.1 mW on the testbench's workload at TT, of which
+40.2 mW in the memories and 1.1 mW of leakage, which is 90.1 mA through each
+rail at 0.70 V, against 90.3 mA for release 1.3. The static drop from the M9 pins to
+any cell was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop in the block (R32)
+     - share of the supply
+     - where
+     - left within 2% (14.0 mV)
+   * - ``VDD``
+     - 6.68 mV
+     - 0.95%
+     - history bank 4
+     - 7.32 mV
+   * - ``VSS``
+     - 6.29 mV
+     - 0.90%
+     - history bank 4
+     - 7.71 mV
+
+Where the 2% limit holds for the block and the top together, the top may drop
+at most 7.32 mV on ``VDD`` and 7.71 mV on ``VSS`` at the block's pins, at
+90.1 mA a rail. The analysis feeds every M9 pin at the full supply, as for
+release 1.0. The memories' power is an estimate, and so are the current and the
+drop. The same current flows through a die 20% smaller, so the top's grid over
+the block carries about 26% more current for each square micron than over
+release 1.3.
+
+Clock trees
+~~~~~~~~~~~
+
+The clocks, their periods and uncertainties are those of release 1.0, and the
+tree is built as in release 1.3, of ``BUFx4f``, ``BUFx6f`` and ``BUFx12f``,
+sized by load. The clock pins sit on the north edge, ``clk_cfg`` on M7 at x
+106.256 um and ``clk_dsp`` on M5 at x 108.300 um, at the west end of the lane
+array, where the trees start. ``make
+compact-clock-report`` gave these figures on the routed layout of R32, with
+the constraints' driver at each clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, sinks
+     - corner
+     - sinks
+     - late arrival, least / mean / most (ps)
+     - early arrival, least (ps)
+     - skew (ps)
+   * - ``clk_dsp``, registers
+     - SS
+     - 11,405
+     - 233.0 / 251.8 / 264.0
+     - 196.1
+     - 31.0
+   * - ``clk_dsp``, memories
+     - SS
+     - 8
+     - 234.6 / 245.0 / 254.8
+     - 199.5
+     - 20.1
+   * - ``clk_cfg``, registers
+     - SS
+     - 83
+     - 181.8 / 185.1 / 188.1
+     - 155.0
+     - 6.3
+   * - ``clk_dsp``, registers
+     - FF
+     - 11,405
+     - 130.5 / 140.9 / 149.2
+     - 111.4
+     - 18.7
+   * - ``clk_dsp``, memories
+     - FF
+     - 8
+     - 130.5 / 137.6 / 141.9
+     - 112.6
+     - 11.4
+   * - ``clk_cfg``, registers
+     - FF
+     - 83
+     - 95.3 / 99.8 / 102.8
+     - 83.6
+     - 7.5
+
+The eight memory sinks are the seven banks and the store. In the sign-off timing of R32
+the worst clock slew at TT was 35.1 ps (limit 60 ps), and the port registers
+lay within 10.3 ps of the mean arrival of their clock at SS. The views give the
+mean arrival at the registers from the pin itself with no driver: 210.3 ps for
+``clk_dsp`` and 135.1 ps for ``clk_cfg`` at SS, and 121.5 and 78.4 ps at FF.
+
+Port slacks
+~~~~~~~~~~~
+
+The port budgets, drivers and loads are those of the section Port timing. The
+views check of R32 read the models against them and passed. The slack of each
+group's worst port is given through the models and from the flow's own port
+files, in ps, as for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - corner
+     - setup slack, model / flow
+     - hold slack, model / flow
+   * - sample input
+     - SS
+     - 279.6 / 265.1
+     - 82.1 / 54.2
+   * - OFDM output
+     - SS
+     - 222.9 / 202.7
+     - 141.5 / 134.2
+   * - SC-QAM output
+     - SS
+     - 163.1 / 143.0
+     - 123.1 / 115.7
+   * - register port inputs
+     - SS
+     - 2,433.9 / 2,418.3
+     - 53.4 / 37.5
+   * - register port outputs
+     - SS
+     - 2,540.2 / 2,539.1
+     - 129.2 / 136.7
+   * - ``scan_in``, ``clk_dsp`` chains
+     - SS
+     -
+     - 84.9 / 57.1
+   * - ``scan_in``, ``clk_cfg`` chain
+     - SS
+     -
+     - 66.2 / 50.9
+   * - sample input
+     - FF
+     - 423.4 / 409.2
+     - 31.9 / 23.8
+   * - OFDM output
+     - FF
+     - 387.9 / 383.4
+     - 62.5 / 51.0
+   * - SC-QAM output
+     - FF
+     - 335.0 / 330.4
+     - 56.8 / 45.3
+   * - register port inputs
+     - FF
+     - 2,647.6 / 2,640.6
+     - 18.0 / 9.9
+   * - register port outputs
+     - FF
+     - 2,710.3 / 2,709.6
+     - 59.6 / 63.2
+   * - ``scan_in``, ``clk_dsp`` chains
+     - FF
+     -
+     - 32.7 / 24.7
+   * - ``scan_in``, ``clk_cfg`` chain
+     - FF
+     -
+     - 27.8 / 20.1
+
+The smallest margin at the ports is again the hold of the register port's
+inputs at the fast corner. The block's worst hold in the sign-off of R32 is
++9.8 ps at FF. The figures count the delay of the assumed driver, so the top's
+path to these pins must take at least as long as that driver alone.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has the 16 chains, the modes and the test ports of release 1.0,
+stitched anew on this layout. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The order differs from those of the earlier releases, so a
+top's test program takes the chain order view ``chz_scan_chains.txt`` of R32,
+which is handed over with the netlist. Its column ``scan_out_gate`` names
+``scan_mode`` for every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (R32)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 5, 7 to 14
+     - ``clk_dsp``
+     - 760
+     - true
+   * - 6
+     - ``clk_dsp``
+     - 761
+     - inverted
+   * - 15
+     - ``clk_cfg``
+     - 79
+     - inverted
+
+Each ``scan_out`` port is driven by a buffer from an AND of the chain's last
+flop and ``scan_mode``, as in release 1.3. The first and last flops of every
+``clk_dsp`` chain lie within 2.7 um of their pins, and the farthest is the
+first flop of chain 12. The flops of chain 15 sit by the register port on the
+north edge. In R32 the scan shift check shifted all 16 chains of the routed
+netlist, 4,792 bits out, with no wrong or unknown bit, and every ``scan_out``
+bit was known and low after reset in functional mode. The shift mode had
++5,634 ps of setup slack at SS and +9.8 ps of hold at FF.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 500 spare gates in 50 groups of ten, with the cells, names
+and rules of the section Spare cells, placed anew on this layout. They are
+1.05% of the 47,766 cells of the routed layout of R32. The groups are spread
+over the logic bands in proportion to their row area: 15 in the west band on a
+3 by 7 grid, 7 in the spine on a 1 by 7 grid and 28 in the lane array on a 4 by
+7 grid. ``make compact-checks`` found every group complete with its inputs on
+its own tie net in R32, as the placement check had on the placed layout.
+
+Views
+~~~~~
+
+``make compact-views`` builds the hand-off views into
+``build/compact/work/views``, with the files of the section Hand-off views and
+the new outline and pins in ``chz.lef``. The first line of the manifest reads
+``release 1.5, the cost-reduced outline chz_compact of the 14-lane block``,
+and every file in it names commit b30f1f8. ``make compact-views-check`` checks
+the views as ``make views-check`` does for release 1.0, and it passed in R32.
+As for release 1.3, the functional constraints drop the setup exception to
+``scan_out``, and the timing models carry no arc on ``scan_out``, ``scan_en``
+or ``scan_mode``.
+
 Estimates
 ---------
 
