@@ -352,3 +352,24 @@ Each change is checked against the findings above that it touches.
        report and the router, all in ``make fast-signoff``. The bench runs at
        833 ps, and the routed netlist is proved equal to the patched RTL
      - passes (R27, R28)
+   * - Release 1.5, the 14-lane block of release 1.3 on a cost-reduced
+       outline at 70% utilization at the start of placement, with the second
+       bank column level with the first, release 1.3's power trades kept and
+       the routed layout's slew repaired with the test enables in view
+     - a die 20.4% smaller (run R30). No pipeline stage, latency, schedule or
+       memory access changes, so the change needs no review of its own. At
+       70% with release 1.3's spacing, the second column's middle bank stood
+       across the first column's middle channel and the crossbar's inputs,
+       and 13 gcell edges on M6 over it ended over their adjusted capacity
+       (minor)
+     - DR-11: with the second column's banks level with the first column's
+       banks 0, 2 and 3, one edge is left, with free tracks, as in release
+       1.3, and the router left no violation (R31, R32). DR-9: a lane strip
+       has 28 rows, more than the 20 of a 40-bit register, and the slice
+       report found all 2,156 slice registers on their sites. DR-10: the band
+       widths follow from the areas at 70%. DR-5 and DR-8 as for release 1.3:
+       the bench's reset and enable runs, the gate-level runs from random
+       starts, the four-state simulation, the crossing check and
+       ``scan-ends``, all in ``make compact-signoff``. The routed netlist is
+       proved equal to the patched RTL
+     - passes (R32)
