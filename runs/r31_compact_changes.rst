@@ -47,7 +47,7 @@ The steps, each on top of the one before:
    * - tightest area
      - (106.0, 50.2) um, 96%
      - (102.6, 37.6) um, 99%
-     - not recorded
+     - (102.6, 35.3) um, 100%
    * - usage of M2 to M7
      - 20.5, 29.7, 35.8, 15.9, 23.3, 15.1%
      - 20.5, 29.4, 35.5, 15.8, 23.4, 15.3%
