@@ -392,3 +392,15 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 7,922.8
      - r32_compact_signoff
+   * - R34
+     - b30f1f8 (the layout of R32)
+     - 14
+     - DRC draws on the cost-reduced outline's layout, seeds 2 to 4, each
+       passed
+     -
+     -
+     -
+     -
+     - 0 in judged rules; 107 of 204 windows reached
+     -
+     - r34_compact_drc_draws
