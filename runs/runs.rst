@@ -392,6 +392,19 @@ before the clock tree use ideal clocks and estimated wires.
      - 0
      - 7,922.8
      - r32_compact_signoff
+   * - R33
+     - a8a2b6c (release 1.5)
+     - 14, 14, 12, 14, 14, 14
+     - release run of all six releases from a clean clone, SIGNOFF PASS for
+       each with the release bars
+     - +65.1, +65.1, +58.2, +70.1, +40.4 (at 833 ps), +41.4
+     - 0
+     - +18.0 / +5.8, +17.9 / +5.7, +22.5 / +5.1, +26.0 / +7.9, +19.6 / +7.3,
+       +25.3 / +9.8
+     - 0 router violations
+     - 0
+     - 8,246.8, 8,246.8, 7,272.6, 7,980.5, 8,318.9, 7,922.8
+     - r33_release
    * - R34
      - b30f1f8 (the layout of R32)
      - 14
