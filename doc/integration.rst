@@ -2066,7 +2066,9 @@ It is built like release 1.4, in a tree of its own (``build/compact/tree``,
 with its results in ``build/compact/work``), from release 1.3's patch and then
 ``derivative/compact.patch``. Its figures come from R32, the whole sign-off of
 ``make compact-signoff SIGNOFF_ARGS=--record`` on the files of commit b30f1f8,
-which gave SIGNOFF PASS and whose figures commit a8a2b6c records.
+which gave SIGNOFF PASS and whose figures commit a8a2b6c records. Release 1.5
+is commit a8a2b6c: its release run R33 rebuilt the same layout byte for byte in
+a clean clone and signed it off with the release bars.
 
 What a top that placed release 1.0 changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
