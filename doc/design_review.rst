@@ -227,6 +227,130 @@ and SC-QAM batches, and no lane takes a stale word.
        limits) and clock group
      - passes (R23)
 
+Review of the saturation status
+-------------------------------
+
+Release 1.6 adds the register ``SATURATION`` on the routed layout of release
+1.5. Its section of the specification was reviewed before the RTL was laid
+out, by a reviewer who had no part in it and got only the requirements and
+the specification with that section. The reviewer worked through an event in
+the cycle of a clear, events during each reset alone, a read during a burst
+of events, each event's path from its unit to the register across the die,
+the new flops in scan, and the derivation of the boundaries that can
+saturate. The specification now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SA-1
+     - The section said each flag is loaded at the same edge as its boundary's
+       register, so a flag would hold its value between loads. The last
+       halfband output of a burst clips, and no output follows for 226 cycles:
+       the flag stays 1, a write of 1 to bit 0 finds it high and the bit stays
+       set, and a read long after still returns it. An output register that
+       loads while its path is disabled would also set a bit.
+     - serious
+     - Each flag is an ungated flip-flop loaded at every edge, 1 for the one
+       cycle after an edge at which its boundary registers a delivered value
+       that saturated. The formatter's flags follow the outputs' valid, and tag
+       3 selects no bit.
+     - bench runs ``saturation`` and ``saturation_reset`` (clear after the
+       input has stopped, enables clear); four-state simulation
+     - open
+   * - SA-2
+     - Read, then write back the bits read: an event that comes between the
+       read and the write, on a bit that was already set, is cleared with it,
+       so the claim that later events are seen by the next read is false.
+     - minor
+     - The behaviour of any write-1-to-clear status. The table of where events
+       meet accesses states it, and that software reads again after the write.
+     - specification, Saturation status; interface, Where requests meet
+     - stated
+   * - SA-3
+     - The formatter's flag lies about 127 um of routing from the read-return
+       register. One cycle covers it only if the wire is buffered, and a single
+       x1 flop driving it unbuffered gives a slew far above that of its
+       neighbours. The change's steps added no buffer and no repair.
+     - serious
+     - The stage times the new paths in both modes at the slow and fast
+       corners, and mends a miss or a slew on the new cells alone, by size or
+       threshold, or with a spare buffer. The distance and the budget are
+       stated. No pipeline stage is needed.
+     - the sign-off's slack and electrical checks on the changed layout; the
+       new paths read before and after the change
+     - open
+   * - SA-4
+     - The nearest clock tree leaf of the rotator's flag and of the formatter's
+       flags drives gated registers, so a flag hung there would hold its value
+       while its gate is shut, and one left at 1 on a lane gate would survive
+       ``rst_dsp_n`` while the array is idle. Links into gated chain groups
+       would also need hold repair.
+     - serious
+     - The new flops hang on the nearest leaf of the ``clk_dsp`` tree whose
+       sinks have no clock gate, and each joins a chain between two ungated
+       flops. Links into and out of new flops must meet hold in shift mode at
+       FF.
+     - scan shift simulation through every chain; hold in shift mode at SS, TT
+       and FF; bench run ``saturation_reset``
+     - open
+   * - SA-5
+     - Joining the nearest chain puts 4 to 8 of the new flops on one chain near
+       the register block, which breaks the rule that the chains stay within
+       one flop of each other's length.
+     - minor
+     - Each new flop joins the nearest of the chains that are shortest at that
+       point.
+     - the chain file of the changed layout and ``scan-ends``
+     - open
+   * - SA-6
+     - The rotator's derivation was wrong: a constant input of -2048 gives a
+       halfband output of exactly -32768, which is no event, and the rotator
+       then gives -32769 at phase 0, an event with a frequency word of 0 and
+       ``scq_en`` clear. A value of (32767, 32767) clips at almost every phase.
+     - minor
+     - The derivation states that the rotator clips at any phase for a value at
+       or near a corner of the range, whatever the frequency word and
+       ``scq_en``.
+     - bench run ``saturation``, the rotator's bit from an input that saturates
+       it alone
+     - open
+   * - SA-7
+     - The halfband's figure of 50,097 assumed inputs of +2048, which the
+       12-bit format cannot hold.
+     - minor
+     - The derivation gives -50,093 and 50,077 with the inputs that reach them.
+     - specification, Saturation status
+     - stated
+   * - SA-8
+     - The latency was given as two edges from the register and one edge from
+       the port for the same formatter register, so a bench that followed the
+       second expects a read at E + 1 to return the bit.
+     - minor
+     - The latency is stated once, from the edge at which the output word and
+       its valid are driven: a read that samples at E + 2 or later returns the
+       event, and one at E + 1 does not.
+     - bench run ``saturation``
+     - open
+   * - SA-9
+     - The change removes gates that lose their load and places the fill again,
+       yet the sign-off was said to hold release 1.5's placement, which every
+       removed cell breaks.
+     - minor
+     - Every kept cell stays on its site and new cells take free sites. The
+       removed cells and the fill that gives way are the only exceptions, each
+       with its reason, and the counts of added and removed cells are bounded
+       by goals written before the change.
+     - the sign-off's frozen check and its goals on cells added, removed and
+       moved
+     - open
+
 Later changes
 -------------
 

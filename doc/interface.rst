@@ -240,7 +240,10 @@ Downstream channelizer specification, Low-power layout), release 1.4, the
 1.2 GHz speed grade of the 14-lane block, is revision 3 (see the Downstream
 channelizer specification, Speed grade), and release 1.5, the 14-lane block on
 a cost-reduced outline, is revision 4 (see the Downstream channelizer
-specification, Cost-reduced outline).
+specification, Cost-reduced outline). Release 1.6 is revision 5, the layout of
+release 1.5 with the register ``SATURATION`` added (see the Downstream
+channelizer specification, Saturation status). The other releases have no
+register at its address.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +257,8 @@ specification, Cost-reduced outline).
      - read
      - 0x43485A00 + (``REVISION`` << 4) + ``LANES``, so 0x43485A0E at revision
        0, 0x43485A1E at revision 1, 0x43485A2E at revision 2, 0x43485A3E at
-       revision 3 and 0x43485A4E at revision 4 with 14 lanes, and 0x43485A0C at
-       revision 0 with 12 lanes
+       revision 3, 0x43485A4E at revision 4 and 0x43485A5E at revision 5 with
+       14 lanes, and 0x43485A0C at revision 0 with 12 lanes
    * - 0x001
      - ``CTRL``
      - read, write
@@ -277,6 +280,13 @@ specification, Cost-reduced outline).
      - ``SAMPLE_COUNT``
      - read
      - input samples accepted since ``rst_dsp_n``, modulo 2^32
+   * - 0x006
+     - ``SATURATION``
+     - read; write 1 to clear
+     - release 1.6 only: bit 0 halfband output, bit 1 + c rotator output of
+       SC-QAM channel c, bit C + 1 OFDM output, bit C + 2 + c SC-QAM output of
+       channel c (bits 7:0 at 14 lanes), each set by a value that saturated
+       there and held until cleared
    * - 0x008 + c
      - ``FCW``\ c
      - read, write
@@ -337,3 +347,14 @@ Where requests meet
      - the transfer may or may not take effect, and is not acknowledged
    * - ``SWAP_ARM`` with the count already passed
      - the swap fires at the next OFDM slot that starts after the arm write
+   * - ``SATURATION`` write of 1 to a bit whose event is flagged in the cycle
+       of the write (release 1.6)
+     - the bit stays set; a bit without such an event clears
+   * - ``SATURATION`` read during a burst of events (release 1.6)
+     - the read returns every event registered two or more ``clk_dsp`` edges
+       before the edge at which it samples, and the next read returns the
+       rest; no event is lost between reads
+   * - ``rst_dsp_n`` or ``rst_cfg_n`` alone with values saturating
+       (release 1.6)
+     - ``rst_dsp_n`` clears every ``SATURATION`` bit, and no event is counted
+       while it is asserted; ``rst_cfg_n`` alone changes no bit

@@ -2282,6 +2282,217 @@ The same power flows through a core 21% smaller, and the drop rises only
 from 0.89% to 0.95% on ``VDD``. Sign-off feeds each rail at every M9 strap,
 whose pitch is unchanged, so every cell lies as close to a feed as before.
 
+Saturation status
+-----------------
+
+Release 1.6 adds the register ``SATURATION``, which tells software whether
+and where a stage boundary clipped a value, so that the modem's gain control
+can lower the tuner gain or a channel's level. It is made as a change of all
+layers on the routed layout of release 1.5, whose placement stays as it is,
+and it is a drop-in replacement for release 1.5 (see the Integration notes,
+Release 1.6). Every other register, port, output and schedule per clock cycle
+is that of release 1.5.
+
+Events
+~~~~~~
+
+A saturation event is an I or Q value at a stage boundary whose rounded
+result lies outside -32768 to 32767, so that ``sat16`` replaces it by the
+limit. A rounded result of exactly -32768 or 32767 is not an event. For the
+halfband, whose quotient q is rounded half up and then made even on a tie,
+the event is q[16] != q[15] on the 17-bit quotient. The same holds for the
+rotator's 17-bit quotients. For the filters, the 40-bit accumulator a gives
+the event when rhe(a, 15) lies outside the range, which includes a quotient
+of 32767 that rounds up and excludes a quotient of -32769 that rounds up to
+-32768.
+
+An event counts only for a value that the boundary delivers. Every halfband
+output is delivered. The rotator delivers every channel's value for every
+halfband output, whether or not ``scq_en`` is set. A filter output is
+delivered when it is valid at the output port, so an OFDM batch with
+``ofdm_en`` clear or an SC-QAM batch with ``scq_en`` clear raises no event.
+
+Boundaries that can saturate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A boundary gets a bit when some input within the formats can drive a value
+past the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - largest magnitude before rounding
+     - can saturate
+   * - halfband output
+     - the sum of \|h[k]\| is 400,776. An input of -2048 where a tap is
+       positive and 2047 where it is negative gives -820,719,932 / 2^14, or
+       -50,093, and the opposite signs give 50,077
+     - yes
+   * - rotator output, each channel
+     - the halfband output can reach the corner of the range in I and Q at
+       once, a magnitude of up to 46,341, and the rotation keeps the
+       magnitude within the gain's rounding. A constant input of -2048 gives
+       a halfband output of exactly -32,768, which is no event, and the
+       rotator then gives -32,769 at phase 0
+     - yes, at any phase for a value at or near a corner, whatever the
+       frequency word and ``scq_en``
+   * - OFDM output
+     - 16 taps of up to 32,768 on pre-added pairs of up to 65,536, over 2^15
+     - yes
+   * - SC-QAM filter output, each channel
+     - 64 taps of up to 32,768 on values of up to 32,768, over 2^15
+     - yes
+
+Every boundary can saturate, so ``SATURATION`` has 2C + 2 bits, eight at 14
+lanes.
+
+Register
+~~~~~~~~
+
+``SATURATION`` is at address 0x006, read and write 1 to clear. Bits above
+2C + 1 read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit (C = 3)
+     - bit (any C)
+     - boundary
+   * - 0
+     - 0
+     - halfband output, I or Q
+   * - 1 to 3
+     - 1 + c
+     - rotator output of SC-QAM channel c
+   * - 4
+     - C + 1
+     - OFDM output
+   * - 5 to 7
+     - C + 2 + c
+     - SC-QAM filter output of channel c
+
+A bit is set by an event at its boundary and stays set until a register
+write with a 1 in its position, or ``rst_dsp_n``. A write with a 0 leaves the
+bit as it is.
+
+Latency and sampling
+~~~~~~~~~~~~~~~~~~~~
+
+Each boundary has an event flag, a flip-flop on ``clk_dsp`` without a clock
+gate that is loaded at every edge. It is 1 for the one cycle after an edge at
+which the boundary's register takes a delivered value that saturated, and 0
+otherwise: the held I or the output word of the halfband, the output word of
+the rotator, and the OFDM and SC-QAM output words of the formatter, which
+are delivered only while their valid rises with them. The flag of the
+rotator and of the SC-QAM output is one bit for all channels, and the bit is
+chosen by the channel tag that is loaded with the word. Tag 3, which no
+output carries at 14 lanes, selects no bit. The sticky bit is loaded at the
+edge after the flag. An event registered at edge E therefore sets its bit at
+edge E + 1, and a read that samples at edge E + 2 or later returns it. At the
+ports this is seen for the OFDM and SC-QAM outputs: with the output word and
+its valid driven from edge E, a read whose sampling edge is E + 2 or later
+returns the event, and one that samples at E + 1 does not. The halfband and
+rotator values are not seen at the ports, so their latency is fixed by the
+same rule from their registers.
+
+A register read samples ``SATURATION`` at the edge that ends the cycle in
+which the transfer executes, the same edge at which a write to it takes
+effect. On the release 1.5 layout the flags' logic lies beside the
+boundaries, and the bits beside the read-return register. The longest path
+from a flag to its bit runs from the formatter, about 100 um in a straight
+line and about 130 um routed round the banks. Buffered, it takes about half
+of the 1.0 ns cycle at the slow corner, so no pipeline stage stands between
+the flags and the bits. A flag that drives such a wire must be sized or
+buffered for its slew, and the change's stage reads these paths and mends
+them on the new cells alone.
+
+Where events meet accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an event whose flag is high in the cycle of a write that clears its bit
+     - the bit stays set
+   * - an event whose flag rises at the edge of that write
+     - the bit is set at the next edge
+   * - a read during a burst of events
+     - the read returns the bits set by the edge before its sampling edge;
+       later events are seen by the next read, unless a write clears their
+       bit first
+   * - an event after a read, on a bit that the next write clears
+     - the event is lost unless its flag is high in the cycle of the write,
+       as for any write-1-to-clear status; software that must see it reads
+       again after the write
+   * - a write with 1s in several positions
+     - each of those bits clears unless its own event is flagged in that
+       cycle
+   * - events at several boundaries in one cycle
+     - every bit is set
+
+Resets
+~~~~~~
+
+``rst_dsp_n`` clears the flags and the bits, which read zero after the reset
+ends. While it is asserted no boundary delivers a value, so no event is
+counted, and events in flight are dropped with their flags. ``rst_cfg_n``
+alone changes no bit, since the bits live in ``clk_dsp``. A read in the first
+cycle after either reset ends follows the rules of the register port (see the
+Interface, Where requests meet), and returns zero after ``rst_dsp_n``.
+
+Scan
+~~~~
+
+The flags and bits are scan flip-flops of the kind that release 1.5 uses, on
+the nearest leaf of the ``clk_dsp`` tree whose sinks have no clock gate.
+Each joins, of the ``clk_dsp`` chains that are shortest at that point, the
+nearest one, between two of its flops that have no clock gate either. The
+chains keep their ends at their pins and stay within one flop of each
+other's length, and a link into or out of a new flop must meet hold in
+shift mode at FF. A top takes the chain file of release 1.6's own views.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0x43485A5E: ``LANES`` in bits 3:0 and layout
+revision 5 in bits 7:4.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+The RTL, model, testbench and constraints of release 1.6 are those of release
+1.5 with the patch ``eco/saturation.patch``, which the build applies after
+the two patches of release 1.5. The patched RTL is synthesized as release
+1.5's was, and a scripted stage changes release 1.5's routed database:
+
+1. Every register whose next-state function differs from the released
+   netlist's, and every new register, is found by comparing the synthesized
+   and the routed netlists with random words on shared register and port
+   values. The fan-in cone of each is copied from the synthesized netlist
+   back to the first nets that the released netlist already carries, found by
+   the same random words, and the counts of cells to add and remove are
+   written before the layout is changed.
+2. The new cells are created, new flip-flops as scan flip-flops, and the
+   gates that the change leaves without a load are removed.
+3. Each new cell is placed in free sites beside the cells that it joins,
+   with every other cell locked, and the fill gives way and is placed again.
+4. The new flip-flops join the chains and clock leaves named under Scan.
+5. The new paths are timed in both modes at the slow and fast corners, and a
+   miss is mended on the new cells alone, by size or threshold, or by a
+   spare buffer.
+6. The changed nets are routed incrementally, then antennas, fill, the final
+   report and the GDS merge follow as for release 1.5.
+
+The routed netlist must be equivalent to the patched RTL. The sign-off holds
+the pins, pin order, outline, and M8 and M9 of release 1.5, and its
+placement: every cell of release 1.5 that the change keeps stays on its site,
+and the new cells take free sites. The cells that the change removes and the
+fill that gives way are listed, with their reason, as the only exceptions,
+and the counts of added and removed cells may not exceed those of step 1.
+
 Filter responses
 ----------------
 
