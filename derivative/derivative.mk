@@ -37,6 +37,17 @@ COMPACT_PATCHES := $(LOWPOWER_PATCH) derivative/compact.patch
 COMPACT_DIR := build/compact
 COMPACT_TREE := $(COMPACT_DIR)/tree
 
+# the saturation status register of release 1.6 is a change of all layers on the routed layout of
+# release 1.5 with its placement held, built in a tree of its own from release 1.5's patches and
+# the change's own. the tree's make starts from release 1.5's routed results, which the root's
+# make names.
+SATURATION_NAME := chz_compact_eco
+SATURATION_LANES := 14
+SATURATION_RELEASE := 1.6
+SATURATION_PATCHES := $(COMPACT_PATCHES) eco/saturation.patch
+SATURATION_DIR := build/sat
+SATURATION_TREE := $(SATURATION_DIR)/tree
+
 ifeq ($(wildcard derivative.txt),)
 
 # the project's root
@@ -103,6 +114,27 @@ compact-signoff: compact-tree
 compact-function: compact-tree
 	@$(MAKE) --no-print-directory -C $(COMPACT_TREE) derivative-function
 
+.PHONY: sat-tree sat-start sat-signoff sat-function
+sat-tree:
+	@python3 scripts/derivative_tree.py --root . $(addprefix --patch ,$(SATURATION_PATCHES)) \
+	  --lanes $(SATURATION_LANES) --name $(SATURATION_NAME) --tree $(SATURATION_TREE)
+
+# release 1.5's routed layout and views, built in its own tree if they are not there yet
+SATURATION_START = CELL_ECO_START=$(abspath $(COMPACT_DIR)/work/flow) RELEASED_LEF=$(abspath $(COMPACT_DIR)/work/views/chz.lef)
+
+sat-start: compact-tree
+	@$(MAKE) --no-print-directory -C $(COMPACT_TREE) gds views
+
+# make sat-TARGET makes TARGET in the change's tree, for example sat-cell-eco-layout
+sat-%: sat-tree
+	@$(MAKE) --no-print-directory -C $(SATURATION_TREE) $* $(SATURATION_START)
+
+sat-signoff: sat-tree sat-start
+	@$(MAKE) --no-print-directory -C $(SATURATION_TREE) saturation-signoff $(SATURATION_START)
+
+sat-function: sat-tree
+	@$(MAKE) --no-print-directory -C $(SATURATION_TREE) derivative-function
+
 else
 
 # the derivative's tree
@@ -118,6 +150,9 @@ export VIEW_DSP_PERIOD := 833
 else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(COMPACT_NAME))
 DERIVATIVE_NAME := $(COMPACT_NAME)
 VIEWS_TITLE = release $(COMPACT_RELEASE), the cost-reduced outline $(COMPACT_NAME) of the 14-lane block
+else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(SATURATION_NAME))
+DERIVATIVE_NAME := $(SATURATION_NAME)
+VIEWS_TITLE = release $(SATURATION_RELEASE), the saturation status register on the layout of release $(COMPACT_RELEASE)
 else
 VIEWS_TITLE = release $(DERIVATIVE_RELEASE), the $(word 2,$(DERIVATIVE_MARK))-lane derivative $(word 1,$(DERIVATIVE_MARK))
 endif
@@ -163,6 +198,64 @@ DROP_IN_DEF ?=
 .PHONY: drop-in
 drop-in: $(CHECK_LAYOUT)/chz.def FORCE
 	@python3 scripts/drop_in.py --reference "$(DROP_IN_DEF)" --def $(CHECK_LAYOUT)/chz.def
+
+# release 1.6's tree: the change's layout is made from release 1.5's routed results, and its
+# views and checks read the change's results. the flow's makefile runs alone on them, with every
+# result of release 1.5 and the change taken as old, so that it never reaches back into a layout
+# of the patched RTL.
+ifeq ($(DERIVATIVE_NAME),$(SATURATION_NAME))
+SATURATION_PLAN := $(abspath build/start/floorplan)
+SATURATION_FINAL = $(addprefix $(CELL_ECO_RESULTS)/6_final.,odb def v spef gds) $(CELL_ECO_RESULTS)/scan_chains.txt
+SATURATION_OLD = $(SATURATION_FINAL) $(addprefix $(SATURATION_PLAN)/,floorplan.mk floorplan.tcl floorplan.json slice.csv)
+SATURATION_FLOW = FLOW_VARIANT=$(CELL_ECO_VARIANT) $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk \
+  --eval=.DELETE_ON_ERROR: SHELL=$(SHELL) FLOW_RESULTS=$(CELL_ECO_RESULTS) FLOW_LOGS=$(CELL_ECO_LOGS) \
+  FLOW_REPORTS=$(CELL_ECO_REPORTS) FLOW_PLAN=$(SATURATION_PLAN) $(addprefix -o ,$(SATURATION_OLD))
+
+.PHONY: saturation-views saturation-slice-report saturation-clock-report saturation-equiv saturation-signoff
+.PHONY: lef-compare
+
+# the abstract against release 1.5's, whose footprint the change keeps
+RELEASED_LEF ?=
+
+lef-compare: FORCE
+	@python3 scripts/lef_compare.py --reference "$(RELEASED_LEF)" --lef $(VIEWS)/chz.lef
+
+# views of the changed layout, cleared first when the layout is newer than their manifest
+saturation-views: $(SATURATION_FINAL)
+	@if [ ! -f $(VIEWS)/manifest.txt ] || [ -n "$$(find $(SATURATION_FINAL) -newer $(VIEWS)/manifest.txt)" ]; then \
+	  rm -rf $(VIEWS) $(addprefix $(CELL_ECO_RESULTS)/6_final_,slow.spef fast.spef); \
+	fi
+	@$(SATURATION_FLOW) VIEWS=$(VIEWS) VIEWS_TITLE='$(VIEWS_TITLE)' VIEWS_COMMIT=$(VIEWS_COMMIT) views
+
+saturation-slice-report: $(CELL_ECO_RESULTS)/6_final.def
+	python3 flow/slice_report.py --sites $(SATURATION_PLAN)/slice.csv --def $<
+
+saturation-clock-report: $(SATURATION_FINAL)
+	@$(SATURATION_FLOW) clock-report
+
+# the routed netlist of the change against the patched RTL, with the stages of its synthesis
+saturation-equiv: $(CELL_ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=build/equiv_saturation
+
+# the own checks of release 1.5 on the changed layout, and its outline, signal pins and supply
+# straps against release 1.5's routed layout, which it replaces at the top
+SATURATION_CHECK_ARGS = CHECK_STAGE=cells FLOW_PLAN=$(SATURATION_PLAN) DROP_IN_DEF=$(abspath build/start/6_final.def)
+SATURATION_CHECK_STEPS := saturation-slice-report saturation-clock-report checks scan-out-low scan-ends drop-in \
+  lef-compare saturation-equiv
+
+saturation-signoff: $(SATURATION_FINAL) saturation-views
+	@mkdir -p build/logs; failed=0; \
+	signoff run signoff/$(DERIVATIVE_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/logs/signoff.log; \
+	grep -q -E '^SIGNOFF (PASS|OPEN)' build/logs/signoff.log || failed=$$((failed + 1)); \
+	for step in $(SATURATION_CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step $(SATURATION_CHECK_ARGS) > build/logs/$$step.log 2>&1; then \
+	    echo "PASS $$step"; \
+	  else \
+	    echo "FAIL $$step, log build/logs/$$step.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endif
 
 derivative-signoff: gds views
 	@mkdir -p build/logs; failed=0; \

@@ -2,15 +2,15 @@ include tools/checks.mk
 
 CHECKS_DIR := build/checks
 
-# the stage whose layout the checks read: place, cts, route, or eco for the metal-only change on the
-# routed layout
+# the stage whose layout the checks read: place, cts, route, eco for the metal-only change on the
+# routed layout, or cells for the change of release 1.6, which places cells on release 1.5's layout
 CHECK_STAGE ?= place
 CHECK_LAYOUT := $(CHECKS_DIR)/$(CHECK_STAGE)
 
 SLVT_DEF ?= $(CHECK_LAYOUT)/chz.def
 SPARE_DEF ?= $(CHECK_LAYOUT)/chz.def
 # after the metal-only change a spare may be used, wired to logic on every side
-SPARE_ARGS ?= $(if $(filter eco,$(CHECK_STAGE)),--allow-used)
+SPARE_ARGS ?= $(if $(filter eco cells,$(CHECK_STAGE)),--allow-used)
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/chz.v
 SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 SCAN_DIR ?= $(CHECKS_DIR)/scan_$(CHECK_STAGE)
@@ -39,8 +39,8 @@ MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
 
 # the hand-off views exist only for a routed layout. scan_out is held low in functional mode only from the
 # metal-only change on.
-checks: slvt-share spare-cells scan-shift four-state lane-load $(if $(filter route,$(CHECK_STAGE)),views-check) \
-	$(if $(filter eco,$(CHECK_STAGE)),scan-out-low)
+checks: slvt-share spare-cells scan-shift four-state lane-load $(if $(filter route cells,$(CHECK_STAGE)),views-check) \
+	$(if $(filter eco cells,$(CHECK_STAGE)),scan-out-low)
 
 four-state: four-state-rtl four-state-netlist
 
@@ -54,14 +54,18 @@ $(CHECKS_DIR)/route/chz.odb: $(FLOW_RESULTS)/6_final.odb
 .SECONDEXPANSION:
 $(CHECKS_DIR)/eco/chz.odb: $$(or $$(ECO_RESULTS),ECO_RESULTS-is-not-set)/6_final.odb
 
+# the change of release 1.6 writes its own chain order beside its results
+$(CHECKS_DIR)/cells/chz.odb: $$(or $$(CELL_ECO_RESULTS),CELL_ECO_RESULTS-is-not-set)/6_final.odb
+CHECK_CHAINS_FROM = $(if $(filter cells,$(1)),$(CELL_ECO_RESULTS),$(FLOW_RESULTS))/scan_chains.txt
+
 # placement writes the chain order long before its database, so a newer chain order means a
 # flow that is running and a database that does not match it.
 $(CHECKS_DIR)/%/chz.odb:
 	@mkdir -p $(@D)
-	@if [ ! $(FLOW_RESULTS)/scan_chains.txt -ot $^ ]; then \
+	@if [ ! $(call CHECK_CHAINS_FROM,$*) -ot $^ ]; then \
 		echo "the chain order is newer than $^: the flow is being rebuilt"; exit 1; \
 	fi
-	cp $(FLOW_RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
+	cp $(call CHECK_CHAINS_FROM,$*) $(@D)/scan_chains.txt
 	cp $^ $@
 
 $(CHECKS_DIR)/%/scan_chains.txt: $(CHECKS_DIR)/%/chz.odb ;
@@ -257,12 +261,14 @@ $(VIEW_FAULTS)/truncated/chz_ss.lib: $(VIEW_LIB_SLOW) tests/faults/liberty_edit.
 view_fault = views-check $(1)=$(VIEW_FAULTS)/$(2) VIEW_CHECK_DIR=$(VIEW_FAULTS)/$(dir $(2))run
 
 .PHONY: fault-slvt fault-spare fault-spare-half fault-scan-open fault-scan-skip fault-four-state fault-lane-load
+.PHONY: fault-four-state-saturation
 .PHONY: fault-scan-out-unchained fault-scan-out-released fault-views-constant
 .PHONY: fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable
 
 checks-faults: fault-slvt fault-spare fault-spare-half fault-scan-open fault-scan-skip fault-four-state fault-lane-load \
-	$(if $(filter route,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable) \
-	$(if $(filter eco,$(CHECK_STAGE)),fault-scan-out-unchained fault-scan-out-released fault-views-constant)
+	$(if $(filter route cells,$(CHECK_STAGE)),fault-views-pin fault-views-arcs fault-views-budget fault-views-unreadable) \
+	$(if $(filter eco,$(CHECK_STAGE)),fault-scan-out-unchained fault-scan-out-released fault-views-constant) \
+	$(if $(filter cells,$(CHECK_STAGE)),fault-four-state-saturation)
 
 fault-slvt: $(LAYOUT_FAULTS)/slvt/chz.def
 	$(call expect_failure,slvt,slvt-share SLVT_DEF=$<,^slvt_share [0-9.]+% of .* FAIL$$)
@@ -282,6 +288,11 @@ fault-scan-skip: $(LAYOUT_FAULTS)/scan_skip/chz.v
 
 fault-four-state: $(FAULTS_DIR)/four_state_valid_reset/patched
 	$(call expect_failure,four_state,$(four_state_fault),^four_state: ofdm_out_valid unknown)
+
+# the saturation bits of release 1.6 without their reset read unknown after it
+fault-four-state-saturation: $(FAULTS_DIR)/saturation_reset/patched
+	$(call expect_failure,four_state_saturation,four-state-rtl FOUR_STATE_RTL=$(call patched_rtl,saturation_reset) \
+	  FOUR_STATE_RTL_DIR=$(FAULTS_DIR)/saturation_reset/run,^four_state: SATURATION read [0-9a-fx]*x[0-9a-fx]* after_reset at)
 
 fault-lane-load: $(FAULTS_DIR)/lane_load_idle_pair/patched
 	$(call expect_failure,lane_load,$(lane_load_fault),^lane_load: [-+][0-9.]+% from the expected load)
