@@ -417,3 +417,15 @@ before the clock tree use ideal clocks and estimated wires.
      - 0 in judged rules; 107 of 204 windows reached
      -
      - r34_compact_drc_draws
+   * - R35
+     - 239872a
+     - 14
+     - synthesis of release 1.6 and its cones on release 1.5's routed
+       netlist, before the layout is changed
+     - -154.3 (synthesis estimate)
+     -
+     -
+     -
+     -
+     -
+     - r35_saturation_cones
