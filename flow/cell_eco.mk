@@ -1,7 +1,6 @@
-# change of all layers on a released routed layout, whose placement stays: new cells from the
-# synthesized netlist are placed in free sites, and the changed nets are routed again. it runs in
-# the tree of the change, as a flow variant of its own, from the released layout's results folder
-# or the flow folder that holds it, which make is given as CELL_ECO_START=FOLDER.
+# change of all layers on a released routed layout, as a flow variant of its own in the change's
+# tree. make is given the released layout's results folder, or the flow folder that holds it, as
+# CELL_ECO_START.
 CELL_ECO_START ?=
 CELL_ECO_VARIANT := saturation
 CELL_ECO_RESULTS := $(FLOW_WORK)/results/asap7/chz/$(CELL_ECO_VARIANT)
@@ -16,7 +15,10 @@ CELL_ECO_PLAN_FILES := floorplan.mk floorplan.tcl floorplan.json slice.csv slice
 CELL_ECO_RELEASED = $(abspath $(if $(wildcard $(CELL_ECO_START)/results/asap7/chz/base),\
   $(CELL_ECO_START)/results/asap7/chz/base,$(CELL_ECO_START)))
 CELL_ECO_FLOORPLAN = $(abspath $(CELL_ECO_RELEASED)/../../../../floorplan)
-CELL_ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(CELL_ECO_VARIANT) FLOORPLAN_DIR=$(CELL_ECO_COPY)/floorplan
+# eight threads in every session, whatever the flow is given, so that a run gives the same layout
+CELL_ECO_CORES := 8
+CELL_ECO_MAKE = $(FLOW_MAKE) NUM_CORES=$(CELL_ECO_CORES) FLOW_VARIANT=$(CELL_ECO_VARIANT) \
+  FLOORPLAN_DIR=$(CELL_ECO_COPY)/floorplan
 
 .PHONY: cell-eco-start cell-eco-counts cell-eco-layout cell-eco-paths cell-eco-chains cell-eco-picture
 
@@ -67,10 +69,11 @@ CELL_ECO_FROM_6_0_scan := 6_0_cells
 CELL_ECO_FROM_6_0_func := 6_0_scan
 CELL_ECO_FROM_6_0_shift := 6_0_func
 CELL_ECO_FROM_6_1_fill := 6_0_shift
-CELL_ECO_ARGS = CELL_ECO_PLAN=$(CELL_ECO_PLAN) CELL_ECO_CHAINS=$(CELL_ECO_COPY)/scan_chains.txt
+CELL_ECO_ARGS = CELL_ECO_PLAN=$(CELL_ECO_PLAN) CELL_ECO_CHAINS=$(CELL_ECO_COPY)/scan_chains.txt \
+  CELL_ECO_EXTRACT_ARGS='$(PNR_OPEN_EXTRACT_ARGS)'
 CELL_ECO_INPUTS = $(CELL_ECO_RESULTS)/$(CELL_ECO_FROM_$(1)).odb $(CELL_ECO_PLAN) $(CELL_ECO_COPY)/scan_chains.txt \
-  $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_ROOT)/flow/,config.mk global_route.tcl $(CELL_ECO_SCRIPT_$(1)) \
-  $(if $(filter 6_1_fill,$(1)),fill.tcl antennas.tcl))
+  $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_ROOT)/flow/,config.mk global_route.tcl cell_eco_parasitics.tcl \
+  $(CELL_ECO_SCRIPT_$(1)) $(if $(filter 6_1_fill,$(1)),fill.tcl antennas.tcl))
 
 $(CELL_ECO_RESULTS)/5_route.odb $(CELL_ECO_RESULTS)/5_route.sdc &: $(CELL_ECO_COPY)/6_1_fill.odb
 	mkdir -p $(CELL_ECO_RESULTS)
@@ -79,12 +82,13 @@ $(CELL_ECO_RESULTS)/5_route.odb $(CELL_ECO_RESULTS)/5_route.sdc &: $(CELL_ECO_CO
 
 define CELL_ECO_STEP
 $(CELL_ECO_RESULTS)/$(1).sha: $(call CELL_ECO_INPUTS,$(1)) FORCE
-	$$(call stamp,$(call CELL_ECO_INPUTS,$(1)))
+	$$(call stamp,$(call CELL_ECO_INPUTS,$(1)),$(PNR_OPEN_EXTRACT_ARGS))
 
 $(CELL_ECO_RESULTS)/$(1).odb: $(CELL_ECO_RESULTS)/$(1).sha
 	rm -f $$@
 	$(CELL_ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(CELL_ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=$(1) \
-	  CELL_ECO_FROM=$(CELL_ECO_FROM_$(1)).odb CELL_ECO_TO=$(1).odb CELL_ECO_MODE=$(subst 6_0_,,$(1)) $(CELL_ECO_ARGS)
+	  CELL_ECO_FROM=$(CELL_ECO_FROM_$(1)).odb CELL_ECO_TO=$(1).odb CELL_ECO_MODE=$(subst 6_0_,,$(1)) \
+	  CELL_ECO_PATHS=$(CELL_ECO_REPORTS)/$(1)_paths.txt $(CELL_ECO_ARGS)
 	test -f $$@
 endef
 $(foreach step,$(CELL_ECO_STEPS),$(eval $(call CELL_ECO_STEP,$(step))))
@@ -106,7 +110,8 @@ cell-eco-layout: $(CELL_ECO_RESULTS)/6_final.gds
 cell-eco-paths: $(CELL_ECO_RESULTS)/6_final.odb
 	$(foreach mode,func shift,$(CELL_ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cell_eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_final_paths_$(mode) CELL_ECO_FROM=6_final.odb CELL_ECO_MODE=$(mode) \
-	  CELL_ECO_SPEF=$(CELL_ECO_RESULTS)/6_final.spef $(CELL_ECO_ARGS) > /dev/null &&) \
+	  CELL_ECO_SPEF=$(CELL_ECO_RESULTS)/6_final.spef CELL_ECO_PATHS=$(CELL_ECO_REPORTS)/6_final_paths_$(mode).txt \
+	  $(CELL_ECO_ARGS) > /dev/null &&) \
 	cat $(CELL_ECO_REPORTS)/6_final_paths_func.txt $(CELL_ECO_REPORTS)/6_final_paths_shift.txt
 
 # chain order with each chain's length and ports, every link traced in the routed netlist
@@ -128,3 +133,19 @@ $(CELL_ECO_PICTURE): $(CELL_ECO_RESULTS)/6_final.def $(CELL_ECO_PLAN) $(FLOW_ROO
 	  || { tail -n 20 $(FLOW_WORK)/layout_cell_eco.log; exit 1; }
 
 cell-eco-picture: $(CELL_ECO_PICTURE)
+
+# the cones must stop on a synthesized netlist whose registers are not those of the released one:
+# here a copy with one register renamed
+CELL_ECO_FAULT := $(FLOW_ROOT)/build/faults/cell_eco
+
+.PHONY: cell-eco-cones-fault
+cell-eco-cones-fault: $(CELL_ECO_COPY)/6_final.v $(SYNTH_NETLIST)
+	mkdir -p $(CELL_ECO_FAULT)
+	sed 's/^\(  *DFFHQNx1_ASAP7_75t_L \\u_regs\.command_addr\)\[3\]/\1ess[3]/' $(SYNTH_NETLIST) > $(CELL_ECO_FAULT)/renamed.v
+	@if python3 $(FLOW_ROOT)/flow/eco_cones.py --released $(CELL_ECO_COPY)/6_final.v --synthesized $(CELL_ECO_FAULT)/renamed.v \
+	    --liberty $(KIT_LIBS) --plan $(CELL_ECO_FAULT)/plan.tcl --counts $(CELL_ECO_FAULT)/counts.txt \
+	    > $(CELL_ECO_FAULT)/cones.log; then \
+	  echo "eco_cones passed a netlist with a renamed register"; exit 1; \
+	fi; \
+	cat $(CELL_ECO_FAULT)/cones.log; \
+	grep -q 'u_regs.command_addr\[3\].* is missing from the synthesized netlist' $(CELL_ECO_FAULT)/cones.log

@@ -154,9 +154,9 @@ global_route -start_incremental
 set touched [dict create]
 
 # scan
-# each flop goes between two neighbours of the nearest chain of clk_dsp, at most one to a chain
-# while the chains of the shortest length last, so that they stay within one flop of each
-# other and keep their ends at their pins
+# each flop goes between two neighbours of a near chain of clk_dsp, one to a chain of the
+# shortest length, so that the chains stay within one flop of each other and keep their ends at
+# their pins
 set dsp_chains {}
 dict for {chain clock} $chain_clock {
   if {$clock eq "clk_dsp"} {
@@ -178,50 +178,96 @@ proc link_cost {flop chain} {
   return $best
 }
 
+# a round takes the chains of the shortest length, one flop each: the cheapest pairs first, then
+# swaps and moves between them while they shorten the links in sum
+proc improve {match costs open} {
+  set better 1
+  while {$better} {
+    set better 0
+    set flops [dict keys $match]
+    foreach first $flops {
+      foreach second $flops {
+        set a [dict get $match $first]
+        set b [dict get $match $second]
+        if {$first eq $second || [dict get $costs $first $a] + [dict get $costs $second $b] \
+              <= [dict get $costs $first $b] + [dict get $costs $second $a]} {
+          continue
+        }
+        dict set match $first $b
+        dict set match $second $a
+        set better 1
+      }
+      set used [dict values $match]
+      foreach chain $open {
+        if {$chain ni $used && [dict get $costs $first $chain] < [dict get $costs $first [dict get $match $first]]} {
+          dict set match $first $chain
+          set used [dict values $match]
+          set better 1
+        }
+      }
+    }
+  }
+  return $match
+}
+
 set waiting $flops
-set placed_in [dict create]
 while {[llength $waiting]} {
   set shortest [tcl::mathfunc::min {*}[lmap chain $dsp_chains {llength [dict get $chains $chain]}]]
   set open {}
   foreach chain $dsp_chains {
-    if {[llength [dict get $chains $chain]] == $shortest && ![dict exists $placed_in $chain]} {
+    if {[llength [dict get $chains $chain]] == $shortest} {
       lappend open $chain
     }
   }
-  if {![llength $open]} {
-    set placed_in [dict create]
-    continue
-  }
-  set best ""
+  set costs [dict create]
+  set places [dict create]
   foreach flop $waiting {
     foreach chain $open {
       lassign [link_cost $flop $chain] cost index
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $flop $chain $index]
-      }
+      dict set costs $flop $chain $cost
+      dict set places $flop $chain $index
     }
   }
-  lassign $best cost flop chain index
-  set members [dict get $chains $chain]
-  set previous [lindex $members $index]
-  set next [lindex $members $index+1]
+  set match [dict create]
+  set pairs {}
+  foreach flop $waiting {
+    foreach chain $open {
+      lappend pairs [list [dict get $costs $flop $chain] $flop $chain]
+    }
+  }
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair cost flop chain
+    if {![dict exists $match $flop] && $chain ni [dict values $match]} {
+      dict set match $flop $chain
+    }
+  }
+  set match [improve $match $costs $open]
 
-  set link [[$next findITerm SI] getNet]
-  set output [[$flop findITerm QN] getNet]
-  dict set touched [$link getName] 1
-  [$flop findITerm SI] connect $link
-  [$next findITerm SI] disconnect
-  [$next findITerm SI] connect $output
-  set neighbour [expr {[distance [centre $flop] [centre $previous]] <= [distance [centre $flop] [centre $next]] ? $previous : $next}]
-  set enable [[$neighbour findITerm SE] getNet]
-  [$flop findITerm SE] connect $enable
-  dict set touched [$enable getName] 1
+  dict for {flop chain} $match {
+    set index [dict get $places $flop $chain]
+    set cost [dict get $costs $flop $chain]
+    set members [dict get $chains $chain]
+    set previous [lindex $members $index]
+    set next [lindex $members $index+1]
 
-  dict set chains $chain [linsert $members $index+1 $flop]
-  dict set placed_in $chain 1
-  set waiting [lsearch -all -inline -not -exact $waiting $flop]
-  utl::info FLW 983 [format "%s in chain %s at %d, between %s and %s, %.1f um of link added, SE on %s" \
-    [$flop getName] $chain [expr {$index + 1}] [$previous getName] [$next getName] [expr {$cost / $micron}] [$enable getName]]
+    set link [[$next findITerm SI] getNet]
+    set output [[$flop findITerm QN] getNet]
+    dict set touched [$link getName] 1
+    [$flop findITerm SI] connect $link
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $output
+    set neighbour [expr {[distance [centre $flop] [centre $previous]] <= [distance [centre $flop] [centre $next]] \
+      ? $previous : $next}]
+    set enable [[$neighbour findITerm SE] getNet]
+    [$flop findITerm SE] connect $enable
+    dict set touched [$enable getName] 1
+
+    dict set chains $chain [linsert $members $index+1 $flop]
+    set waiting [lsearch -all -inline -not -exact $waiting $flop]
+    utl::info FLW 983 [format "%s in chain %s at %d, between %s and %s, %.1f um of link added, SE on %s" \
+      [$flop getName] $chain [expr {$index + 1}] [$previous getName] [$next getName] [expr {$cost / $micron}] \
+      [$enable getName]]
+  }
 }
 
 # clock

@@ -484,10 +484,12 @@ def main():
         for register in added:
             name = synthesized.flops[register]
             match = FLOP.match(synthesized.instances[name][0])
+            scan = f"SDFHx{match.group(2)}_ASAP7_75t_{match.group(3)}"
+            if scan not in functions:
+                raise Fail(f"new register {register} is a {match.group(0)}, which has no scan twin")
             output = re.sub(r"\W+", "_", register.split("$")[0]).strip("_") + "_qn"
             plan.mapped[synthesized.pin(name, "QN")] = plan.add_net(output)
-            plan.add_cell(unit_of(register), f"SDFHx{match.group(2)}_ASAP7_75t_{match.group(3)}", "flop",
-                          {"QN": output}, name=name)
+            plan.add_cell(unit_of(register), scan, "flop", {"QN": output}, name=name)
         for register in added:
             name = synthesized.flops[register]
             plan.cells[name]["pins"]["D"] = plan.net(synthesized.pin(name, "D"), unit_of(register))

@@ -86,6 +86,15 @@ plusargs = ["+test=enables +gate_probes"]
 start = "build/start/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
+except = ["_074439_", "_074443_", "_074450_", "_074462_", "_074465_", "_074466_", "_074467_",
+  "_074468_", "_074470_", "_074471_", "_074472_", "_074475_", "_074476_", "_074478_", "_074479_",
+  "_074480_", "_074481_", "_074483_", "_074484_", "_074486_", "_074487_", "_074488_", "_074489_",
+  "_074490_", "_074491_", "_074492_", "_074494_", "_074495_", "_074498_", "_074502_", "_074503_",
+  "_074504_", "_074505_", "_074506_", "_074508_", "_074509_", "_074510_", "_074511_", "_074512_",
+  "_074513_", "_074516_", "_074521_", "rebuffer1190", "remap10546", "remap10547", "remap10548",
+  "remap10605", "remap10606", "remap10607", "remap11237", "remap5510", "remap5758", "remap5759",
+  "remap5894", "remap5895", "remap5896", "remap5975", "remap6865"]
+reason = "the gates of release 1.5 that drove the old next state of u_regs.read_data[7:0] and nothing else, which the change leaves without a load and removes (run R35)"
 
 [[goal]]
 figure = "cells_moved"
