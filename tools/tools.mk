@@ -17,6 +17,10 @@ PNR_ENV = OPENROAD_EXE=$(or $(LAYPNR),laypnr-not-found) PNR_SETTINGS=$(abspath t
 # near the margin
 PNR_ECO_REPAIR_ARGS := -hold_missed_only
 
+# extraction of a routed database whose changed nets have no wire yet: the place-and-route tool
+# keeps nothing from an extraction that finds open nets unless told to keep the rest
+PNR_OPEN_EXTRACT_ARGS := -allow_connection_faults
+
 # netlist of a database: $(call PNR_NETLIST,database,netlist)
 PNR_NETLIST = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && $(LAYPNR) -exit $(2).tcl
 
