@@ -208,7 +208,7 @@ SATURATION_PLAN := $(abspath build/start/floorplan)
 SATURATION_FINAL = $(addprefix $(CELL_ECO_RESULTS)/6_final.,odb def v spef gds) $(CELL_ECO_RESULTS)/scan_chains.txt
 SATURATION_OLD = $(SATURATION_FINAL) $(addprefix $(SATURATION_PLAN)/,floorplan.mk floorplan.tcl floorplan.json slice.csv)
 SATURATION_FLOW = FLOW_VARIANT=$(CELL_ECO_VARIANT) $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk \
-  --eval=.DELETE_ON_ERROR: SHELL=$(SHELL) FLOW_RESULTS=$(CELL_ECO_RESULTS) FLOW_LOGS=$(CELL_ECO_LOGS) \
+  --eval=.DELETE_ON_ERROR: --eval=FORCE: SHELL=$(SHELL) FLOW_RESULTS=$(CELL_ECO_RESULTS) FLOW_LOGS=$(CELL_ECO_LOGS) \
   FLOW_REPORTS=$(CELL_ECO_REPORTS) FLOW_PLAN=$(SATURATION_PLAN) FLOORPLAN_DIR=$(SATURATION_PLAN) \
   $(addprefix -o ,$(SATURATION_OLD))
 
