@@ -205,6 +205,8 @@ drop-in: $(CHECK_LAYOUT)/chz.def FORCE
 # of the patched RTL.
 ifeq ($(DERIVATIVE_NAME),$(SATURATION_NAME))
 SATURATION_PLAN := $(abspath build/start/floorplan)
+# the views have a folder of their own, for which the top make has no rules
+SATURATION_VIEWS := $(FLOW_ROOT)/build/saturation/views
 SATURATION_FINAL = $(addprefix $(CELL_ECO_RESULTS)/6_final.,odb def v spef gds) $(CELL_ECO_RESULTS)/scan_chains.txt
 SATURATION_OLD = $(SATURATION_FINAL) $(addprefix $(SATURATION_PLAN)/,floorplan.mk floorplan.tcl floorplan.json slice.csv)
 SATURATION_FLOW = FLOW_VARIANT=$(CELL_ECO_VARIANT) $(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk \
@@ -219,14 +221,14 @@ SATURATION_FLOW = FLOW_VARIANT=$(CELL_ECO_VARIANT) $(MAKE) --no-print-directory 
 RELEASED_LEF ?=
 
 lef-compare: FORCE
-	@python3 scripts/lef_compare.py --reference "$(RELEASED_LEF)" --lef $(VIEWS)/chz.lef
+	@python3 scripts/lef_compare.py --reference "$(RELEASED_LEF)" --lef $(SATURATION_VIEWS)/chz.lef
 
 # views of the changed layout, cleared first when the layout is newer than their manifest
 saturation-views: $(SATURATION_FINAL)
-	@if [ ! -f $(VIEWS)/manifest.txt ] || [ -n "$$(find $(SATURATION_FINAL) -newer $(VIEWS)/manifest.txt)" ]; then \
-	  rm -rf $(VIEWS) $(addprefix $(CELL_ECO_RESULTS)/6_final_,slow.spef fast.spef); \
+	@if [ ! -f $(SATURATION_VIEWS)/manifest.txt ] || [ -n "$$(find $(SATURATION_FINAL) -newer $(SATURATION_VIEWS)/manifest.txt)" ]; then \
+	  rm -rf $(SATURATION_VIEWS) $(addprefix $(CELL_ECO_RESULTS)/6_final_,slow.spef fast.spef); \
 	fi
-	@$(SATURATION_FLOW) VIEWS=$(VIEWS) VIEWS_TITLE='$(VIEWS_TITLE)' VIEWS_COMMIT=$(VIEWS_COMMIT) views
+	@$(SATURATION_FLOW) VIEWS=$(SATURATION_VIEWS) VIEWS_TITLE='$(VIEWS_TITLE)' VIEWS_COMMIT=$(VIEWS_COMMIT) views
 
 saturation-slice-report: $(CELL_ECO_RESULTS)/6_final.def
 	python3 flow/slice_report.py --sites $(SATURATION_PLAN)/slice.csv --def $<
@@ -240,7 +242,10 @@ saturation-equiv: $(CELL_ECO_RESULTS)/6_final.v
 
 # the own checks of release 1.5 on the changed layout, and its outline, signal pins and supply
 # straps against release 1.5's routed layout, which it replaces at the top
-SATURATION_CHECK_ARGS = CHECK_STAGE=cells FLOW_PLAN=$(SATURATION_PLAN) DROP_IN_DEF=$(abspath build/start/6_final.def)
+SATURATION_CHECK_ARGS = CHECK_STAGE=cells FLOW_PLAN=$(SATURATION_PLAN) DROP_IN_DEF=$(abspath build/start/6_final.def) \
+  $(foreach view,LEF=chz.lef LIB_SLOW=chz_ss.lib LIB_FAST=chz_ff.lib CLOCKS_SLOW=chz_ss_clocks.txt \
+    CLOCKS_FAST=chz_ff_clocks.txt PORTS_SLOW=chz_ss_ports.txt PORTS_FAST=chz_ff_ports.txt,\
+    VIEW_$(subst =,=$(SATURATION_VIEWS)/,$(view))) VIEW_CHECK_DIR=build/checks/views_saturation
 SATURATION_CHECK_STEPS := saturation-slice-report saturation-clock-report checks scan-out-low scan-ends drop-in \
   lef-compare saturation-equiv
 
