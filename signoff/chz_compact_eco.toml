@@ -72,6 +72,45 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 23.839
 
+# mutants are drawn in the modules that the change touches (chz, hbd, rot, round_sat, fmt, regs).
+# the others are release 1.5's, whose own sign-off drew its mutants over every module (R32, R33).
+# the modules that only the kept ones instantiate need no entry.
+[[mutants.keep]]
+module = "cg_cell"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "cordic_gain"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "cst"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "lane"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "sbuf"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "sched"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "sync_cell"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
+[[mutants.keep]]
+module = "xbar"
+reason = "unchanged since release 1.5, whose sign-off drew mutants in it"
+
 # the main bench keeps to the ports, so that it also runs on the netlists. this RTL-only build adds a probe
 # to every clock gate, which sees a gate left open while the block is idle.
 [[extra_bench]]
