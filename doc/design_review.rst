@@ -344,9 +344,9 @@ saturate. The specification now carries each fix.
        removed cell breaks.
      - minor
      - Every kept cell stays on its site and new cells take free sites. The
-       removed cells and the fill that gives way are the only exceptions, each
-       with its reason, and the counts of added and removed cells are bounded
-       by goals written before the change.
+       removed cells are the only exceptions, with their reason, and the
+       counts of added and removed cells are bounded by goals written before
+       the change.
      - the sign-off's frozen check and its goals on cells added, removed and
        moved
      - open

@@ -2483,15 +2483,21 @@ the two patches of release 1.5. The patched RTL is synthesized as release
 5. The new paths are timed in both modes at the slow and fast corners, and a
    miss is mended on the new cells alone, by size or threshold, or by a
    spare buffer.
-6. The changed nets are routed incrementally, then antennas, fill, the final
-   report and the GDS merge follow as for release 1.5.
+6. The changed nets are routed incrementally, with antennas and fill.
+7. The routed layout is extracted as sign-off extracts it, and the slew of
+   every net is read with the test enables' trees in view. A driver whose
+   pins come within 2% of their slew limit, because the routing lengthened
+   its net or a neighbour's, takes the faster threshold of its size in place,
+   which keeps every wire. This is the only change to a kept cell.
+8. The final report and the GDS merge follow as for release 1.5.
 
 The routed netlist must be equivalent to the patched RTL. The sign-off holds
 the pins, pin order, outline, and M8 and M9 of release 1.5, and its
 placement: every cell of release 1.5 that the change keeps stays on its site,
-and the new cells take free sites. The cells that the change removes and the
-fill that gives way are listed, with their reason, as the only exceptions,
-and the counts of added and removed cells may not exceed those of step 1.
+and the new cells take free sites. The cells that the change removes are
+listed, with their reason, as the only exceptions, since the check does not
+count fill, and the counts of added and removed cells may not exceed those
+of step 1.
 
 Filter responses
 ----------------

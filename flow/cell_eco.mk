@@ -57,23 +57,26 @@ cell-eco-counts: $(CELL_ECO_COUNTS)
 	@sed -n '/^#/q;p' $<
 
 # one database after each step, so that a failed step starts again from the one before it:
-# cells, scan and clock, timing in each mode, routing
-CELL_ECO_STEPS := 6_0_cells 6_0_scan 6_0_func 6_0_shift 6_1_fill
+# cells, scan and clock, timing in each mode, routing, slew on the extracted wires
+CELL_ECO_STEPS := 6_0_cells 6_0_scan 6_0_func 6_0_shift 6_0_route 6_1_fill
 CELL_ECO_SCRIPT_6_0_cells := cell_eco.tcl
 CELL_ECO_SCRIPT_6_0_scan := cell_eco_scan.tcl
 CELL_ECO_SCRIPT_6_0_func := cell_eco_timing.tcl
 CELL_ECO_SCRIPT_6_0_shift := cell_eco_timing.tcl
-CELL_ECO_SCRIPT_6_1_fill := cell_eco_route.tcl
+CELL_ECO_SCRIPT_6_0_route := cell_eco_route.tcl
+CELL_ECO_SCRIPT_6_1_fill := cell_eco_slew.tcl
 CELL_ECO_FROM_6_0_cells := 5_route
 CELL_ECO_FROM_6_0_scan := 6_0_cells
 CELL_ECO_FROM_6_0_func := 6_0_scan
 CELL_ECO_FROM_6_0_shift := 6_0_func
-CELL_ECO_FROM_6_1_fill := 6_0_shift
+CELL_ECO_FROM_6_0_route := 6_0_shift
+CELL_ECO_FROM_6_1_fill := 6_0_route
 CELL_ECO_ARGS = CELL_ECO_PLAN=$(CELL_ECO_PLAN) CELL_ECO_CHAINS=$(CELL_ECO_COPY)/scan_chains.txt \
-  CELL_ECO_EXTRACT_ARGS='$(PNR_OPEN_EXTRACT_ARGS)'
+  CELL_ECO_EXTRACT_ARGS='$(PNR_OPEN_EXTRACT_ARGS)' \
+  CELL_ECO_EXTRACT_LEFS='$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)'
 CELL_ECO_INPUTS = $(CELL_ECO_RESULTS)/$(CELL_ECO_FROM_$(1)).odb $(CELL_ECO_PLAN) $(CELL_ECO_COPY)/scan_chains.txt \
   $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_ROOT)/flow/,config.mk global_route.tcl cell_eco_parasitics.tcl \
-  $(CELL_ECO_SCRIPT_$(1)) $(if $(filter 6_1_fill,$(1)),fill.tcl antennas.tcl))
+  $(CELL_ECO_SCRIPT_$(1)) $(if $(filter 6_0_route,$(1)),fill.tcl antennas.tcl) $(if $(filter 6_1_fill,$(1)),extract.tcl))
 
 $(CELL_ECO_RESULTS)/5_route.odb $(CELL_ECO_RESULTS)/5_route.sdc &: $(CELL_ECO_COPY)/6_1_fill.odb
 	mkdir -p $(CELL_ECO_RESULTS)
