@@ -36,6 +36,25 @@ chz_compact,setup_slack_ns,0.041405
 chz_compact,synth_cells,42059
 chz_compact,timed_endpoints,47996
 chz_compact,wire_length_um,298450
+chz_compact_eco,bench_ofdm_out_per_kcycle,204.8
+chz_compact_eco,bench_samples_in_per_kcycle,409.6
+chz_compact_eco,bench_scqam_out_per_kcycle,12.8
+chz_compact_eco,bench_window_begin_ns,6928.5
+chz_compact_eco,bench_window_end_ns,33178.5
+chz_compact_eco,cell_area_um2,7932.56
+chz_compact_eco,core_area_um2,16837.5
+chz_compact_eco,die_area_um2,18000.6
+chz_compact_eco,excepted_endpoints,3488
+chz_compact_eco,exceptions,31
+chz_compact_eco,hold_slack_ns,0.009776
+chz_compact_eco,logic_power_mw,22.9102
+chz_compact_eco,max_delays_ns,11
+chz_compact_eco,period_ns,1
+chz_compact_eco,power_mw,63.1248
+chz_compact_eco,setup_slack_ns,0.041469
+chz_compact_eco,synth_cells,42045
+chz_compact_eco,timed_endpoints,48044
+chz_compact_eco,wire_length_um,301713
 chz_eco,bench_ofdm_out_per_kcycle,204.8
 chz_eco,bench_samples_in_per_kcycle,409.6
 chz_eco,bench_scqam_out_per_kcycle,12.8
