@@ -117,6 +117,19 @@ cell-eco-paths: $(CELL_ECO_RESULTS)/6_final.odb
 	  $(CELL_ECO_ARGS) > /dev/null &&) \
 	cat $(CELL_ECO_REPORTS)/6_final_paths_func.txt $(CELL_ECO_REPORTS)/6_final_paths_shift.txt
 
+# overflow of a whole global route of the final placement, for the changed layout and the one that
+# it starts from
+.PHONY: cell-eco-overflow
+cell-eco-overflow: $(CELL_ECO_RESULTS)/6_1_fill.odb $(CELL_ECO_COPY)/6_1_fill.odb
+	$(foreach layout,start:$(CELL_ECO_COPY)/6_1_fill.odb change:$(CELL_ECO_RESULTS)/6_1_fill.odb,\
+	  $(CELL_ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/cell_eco_overflow.tcl \
+	    RUN_LOG_NAME_STEM=overflow_$(firstword $(subst :, ,$(layout))) OVERFLOW_DATABASE=$(lastword $(subst :, ,$(layout))) \
+	    OVERFLOW_REPORT=$(CELL_ECO_REPORTS)/overflow_$(firstword $(subst :, ,$(layout))).rpt > /dev/null &&) true
+	@for layout in start change; do \
+	  echo "$$layout: $$(grep -c 'violation type' $(CELL_ECO_REPORTS)/overflow_$$layout.rpt) gcell edges over their capacity"; \
+	  grep -A10 'Final congestion report' $(CELL_ECO_LOGS)/overflow_$$layout.log | grep -E '^(M[1-7]|Total) '; \
+	done
+
 # chain order with each chain's length and ports, every link traced in the routed netlist
 CELL_ECO_CHAIN_VIEW := $(CELL_ECO_RESULTS)/chz_scan_chains.txt
 
