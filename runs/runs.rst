@@ -429,3 +429,27 @@ before the clock tree use ideal clocks and estimated wires.
      -
      -
      - r35_saturation_cones
+   * - R36
+     - d2cdbe1
+     - 14
+     - release 1.6 to GDS from release 1.5's routed database, whole sign-off:
+       FAIL, slew 0.3 ps over at a scan enable pin of release 1.5
+     - +41.5
+     - 0
+     - +25.3 / +9.8
+     - 5 edges in the last incremental route, 0 after detailed routing
+     - 0 in judged rules
+     - 7,932.6
+     - r36_saturation_first_signoff
+   * - R37
+     - da502fd
+     - 14
+     - release 1.6 to GDS with the slew step, whole sign-off: SIGNOFF PASS
+     - +41.5
+     - 0
+     - +25.3 / +9.8
+     - 3 edges in a whole global route of the final placement (1.5: 1), 0
+       after detailed routing
+     - 0 in judged rules
+     - 7,932.6
+     - r37_saturation_signoff
