@@ -263,7 +263,7 @@ saturate. The specification now carries each fix.
        3 selects no bit.
      - bench runs ``saturation`` and ``saturation_reset`` (clear after the
        input has stopped, enables clear); four-state simulation
-     - open
+     - passes (R37)
    * - SA-2
      - Read, then write back the bits read: an event that comes between the
        read and the write, on a bit that was already set, is cleared with it,
@@ -285,7 +285,7 @@ saturate. The specification now carries each fix.
        stated. No pipeline stage is needed.
      - the sign-off's slack and electrical checks on the changed layout; the
        new paths read before and after the change
-     - open
+     - passes (R37)
    * - SA-4
      - The nearest clock tree leaf of the rotator's flag and of the formatter's
        flags drives gated registers, so a flag hung there would hold its value
@@ -299,7 +299,7 @@ saturate. The specification now carries each fix.
        FF.
      - scan shift simulation through every chain; hold in shift mode at SS, TT
        and FF; bench run ``saturation_reset``
-     - open
+     - passes (R37)
    * - SA-5
      - Joining the nearest chain puts 4 to 8 of the new flops on one chain near
        the register block, which breaks the rule that the chains stay within
@@ -308,7 +308,7 @@ saturate. The specification now carries each fix.
      - Each new flop joins the nearest of the chains that are shortest at that
        point.
      - the chain file of the changed layout and ``scan-ends``
-     - open
+     - passes (R37)
    * - SA-6
      - The rotator's derivation was wrong: a constant input of -2048 gives a
        halfband output of exactly -32768, which is no event, and the rotator
@@ -320,7 +320,7 @@ saturate. The specification now carries each fix.
        ``scq_en``.
      - bench run ``saturation``, the rotator's bit from an input that saturates
        it alone
-     - open
+     - passes (R37)
    * - SA-7
      - The halfband's figure of 50,097 assumed inputs of +2048, which the
        12-bit format cannot hold.
@@ -337,7 +337,7 @@ saturate. The specification now carries each fix.
        its valid are driven: a read that samples at E + 2 or later returns the
        event, and one at E + 1 does not.
      - bench run ``saturation``
-     - open
+     - passes (R37)
    * - SA-9
      - The change removes gates that lose their load and places the fill again,
        yet the sign-off was said to hold release 1.5's placement, which every
@@ -349,7 +349,7 @@ saturate. The specification now carries each fix.
        the change.
      - the sign-off's frozen check and its goals on cells added, removed and
        moved
-     - open
+     - passes (R37)
 
 Later changes
 -------------
@@ -497,3 +497,16 @@ Each change is checked against the findings above that it touches.
        ``scan-ends``, all in ``make compact-signoff``. The routed netlist is
        proved equal to the patched RTL
      - passes (R32)
+   * - Release 1.6, the register ``SATURATION`` added to release 1.5 as a
+       change of all layers on its routed layout, with every kept cell in its
+       place
+     - a status register that software needs, with a flag at each boundary
+       and a sticky bit in the register block. No pipeline stage, latency,
+       schedule or memory access of the datapath changes. Its section of the
+       specification had a review of its own, above, with nine findings
+     - SA-1 to SA-9 as above. DR-5 and DR-8: the bench's reset runs, among
+       them ``saturation_reset``, the gate-level runs from random starts, the
+       four-state simulation with the new bits known after each reset, the
+       crossing check and ``scan-ends``, all in ``make sat-signoff``. The
+       routed netlist is proved equal to the patched RTL
+     - passes (R37)

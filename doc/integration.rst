@@ -2553,6 +2553,116 @@ As for release 1.3, the functional constraints drop the setup exception to
 ``scan_out``, and the timing models carry no arc on ``scan_out``, ``scan_en``
 or ``scan_mode``.
 
+Release 1.6
+-----------
+
+Release 1.6, named ``chz_compact_eco``, is release 1.5 with the register
+``SATURATION`` at address 0x006, which tells software at which stage boundary
+a value was clipped (see the specification, Saturation status). It is made as
+a change of all layers on release 1.5's routed layout, in which every cell of
+release 1.5 that stays keeps its place, and it is a drop-in replacement for
+release 1.5. The outline, every signal pin with its layer and box, the M9
+supply straps, the clocks, resets, constraints and port budgets are those of
+release 1.5, so a top that placed release 1.5 takes it in the same place and
+orientation, with the same grid and routing. The sections of release 1.5 hold
+for it except where this section gives other figures. Its ``ID`` reads
+0x43485A5E, and its ``scan_out`` is low while ``scan_mode`` is low. The cell
+is named ``chz`` in every view, so a top reads the views of one release only.
+
+It is built in a tree of its own (``build/sat/tree``, with its results in
+``build/sat/work``) from release 1.5's patches and ``eco/saturation.patch``,
+starting from release 1.5's routed results. Its figures come from R37, the
+whole sign-off of ``make sat-signoff`` on the files of commit da502fd, which
+gave SIGNOFF PASS and whose figures commit cb83948 records. Its release run,
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone, has not been made,
+so release 1.6 is not released yet.
+
+What a top that placed release 1.5 changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The register map: ``SATURATION`` at 0x006, whose bits read 1 where a
+  boundary clipped a value, and ``ID``. Software that read 0x006 as an
+  unmapped address of zero now reads the bits.
+- The scan chain file: 12 of the 15 ``clk_dsp`` chains are one flop longer,
+  so a top's test program takes the chain order view of release 1.6.
+- The timing models, netlist, parasitics and GDS of release 1.6's own views.
+  The abstract keeps release 1.5's outline and pins.
+
+Drop-in
+~~~~~~~
+
+The own check ``drop-in`` compared the routed DEF of R37 with release 1.5's:
+the die, all 210 signal pins with their layers and boxes, and the shapes of
+the two supply pins are the same. The own check ``lef-compare`` compared the
+abstract of R37 with release 1.5's: the size, 163.404 by 110.16 um, and all
+212 pins with their 240 shapes are the same. The sign-off's frozen check held
+the placement of every kept cell, the pins, their order and the outline, and
+M8 and M9 with V7 and V8.
+
+Power, drop and ports
+~~~~~~~~~~~~~~~~~~~~~
+
+In R37 the block drew 63.12 mW on the testbench's workload at TT, 0.03 mW more
+than release 1.5, of which the logic drew 22.91 mW. The static drop from the
+M9 pins is 0.95% on ``VDD`` and 0.90% on ``VSS``, as for release 1.5. Both
+figures rest on the memories' typical-only views, so they are estimates.
+
+The ports keep their budgets. The block's own port figures at SS give the
+SC-QAM tag outputs less slack than release 1.5, since the register block's
+decode of the tag is a new load on the tag's flops: +53.2 ps on
+``scq_out_tag[0]`` and +65.7 ps on ``scq_out_tag[1]``, against +210.0 and
++209.7 ps. Every other port is within 8.3 ps of its release 1.5 figure. The
+port skew is 10.2 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The 16 chains keep their ports and their first and last flops. The 12 new
+flops each joined one ``clk_dsp`` chain, so the lengths and polarities are
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (R37)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 3, 5 to 11, 13, 14
+     - ``clk_dsp``
+     - 761
+     - inverted
+   * - 4, 12
+     - ``clk_dsp``
+     - 760
+     - true
+   * - 15
+     - ``clk_cfg``
+     - 79
+     - inverted
+
+In R37 the scan shift check shifted all 16 chains of the routed netlist, 4,780
+bits, with no wrong or unknown bit, and every ``scan_out`` bit was known and
+low after reset in functional mode. The shift mode had +5,634 ps of setup
+slack at SS and +9.8 ps of hold at FF.
+
+Spare cells
+~~~~~~~~~~~
+
+The change took one spare buffer, ``spare_5_bufx2_10``, for hold on the scan
+link into ``u_regs.saturation[2]``. 499 spare gates are left, 1.04% of the
+47,832 cells, and ``make sat-checks`` found every group complete, with the
+used spare wired to logic on both sides.
+
+Views
+~~~~~
+
+``make sat-saturation-views`` builds the hand-off views into
+``build/sat/work/saturation/views``. The first line of the manifest reads
+``release 1.6, the saturation status register on the layout of release 1.5``,
+and every file in it names the commit that the tree was laid out from. The
+views check passed in R37.
+
 Estimates
 ---------
 

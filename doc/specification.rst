@@ -2398,14 +2398,14 @@ same rule from their registers.
 
 A register read samples ``SATURATION`` at the edge that ends the cycle in
 which the transfer executes, the same edge at which a write to it takes
-effect. On the release 1.5 layout the flags' logic lies beside the
-boundaries, and the bits beside the read-return register. The longest path
-from a flag to its bit runs from the formatter, about 100 um in a straight
-line and about 130 um routed round the banks. Buffered, it takes about half
-of the 1.0 ns cycle at the slow corner, so no pipeline stage stands between
-the flags and the bits. A flag that drives such a wire must be sized or
-buffered for its slew, and the change's stage reads these paths and mends
-them on the new cells alone.
+effect. On the release 1.5 layout the events' logic lies beside the
+boundaries and the bits beside the read-return register, and each flag lies
+at the centre of the pins that it joins, between the two. The longest way
+from a boundary to its bit runs from the formatter, about 100 um in a
+straight line, and the OFDM flag halves it. Each half takes one cycle at 1.0
+GHz with margin at the slow corner, so no pipeline stage stands between the
+flags and the bits. The change's stage reads these paths and mends them on
+the new cells alone.
 
 Where events meet accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2491,6 +2491,20 @@ the two patches of release 1.5. The patched RTL is synthesized as release
    which keeps every wire. This is the only change to a kept cell.
 8. The final report and the GDS merge follow as for release 1.5.
 
+``make sat-tree`` lays out the tree ``build/sat/tree`` from every file that
+git tracks, patched by ``derivative/lowpower.patch``, ``derivative/compact.patch``
+and ``eco/saturation.patch``, with its results in ``build/sat/work``. ``make
+sat-TARGET`` makes a target in the tree, with release 1.5's routed results
+from ``build/compact/work`` as the start: ``make sat-cell-eco-counts`` for the
+counts of step 1, ``make sat-cell-eco-layout`` for the changed layout and
+``make sat-saturation-views`` for its views. ``make sat-signoff`` builds
+release 1.5's layout if it is not there, the change, its views, signs it off
+with ``signoff/chz_compact_eco.toml``, and runs the own checks of release 1.5
+on it, with the drop-in check and the abstract held to release 1.5's. ``make
+signoff`` runs it after release 1.5. Continuous integration does not run its
+design and bench checks, since it already takes about 19 minutes of its aim
+of 20.
+
 The routed netlist must be equivalent to the patched RTL. The sign-off holds
 the pins, pin order, outline, and M8 and M9 of release 1.5, and its
 placement: every cell of release 1.5 that the change keeps stays on its site,
@@ -2498,6 +2512,38 @@ and the new cells take free sites. The cells that the change removes are
 listed, with their reason, as the only exceptions, since the check does not
 count fill, and the counts of added and removed cells may not exceed those
 of step 1.
+
+The whole sign-off of the change, run R37, gave these figures beside
+release 1.5's (R33). Power is at TT on the workload, and the memories' share
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - setup at SS, hold at SS, TT and FF (ps)
+     - +41.4, +25.3, +16.4, +9.8
+     - +41.5, +25.3, +16.4, +9.8
+   * - setup of the change's worst new path, the OFDM flag, at SS (ps)
+     -
+     - +57.2
+   * - power, of which logic (mW)
+     - 63.09, 22.88
+     - 63.12, 22.91
+   * - static IR drop, VDD and VSS
+     - 0.95%, 0.90%
+     - 0.95%, 0.90%
+   * - cells placed, of which added, removed and resized by the change
+     - 47,766
+     - 47,832, 124, 58 and 1
+   * - spare gates left
+     - 500
+     - 499
+   * - wire length (um)
+     - 298,450
+     - 301,713
 
 Filter responses
 ----------------
