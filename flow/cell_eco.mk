@@ -99,6 +99,9 @@ $(foreach step,$(CELL_ECO_STEPS),$(eval $(call CELL_ECO_STEP,$(step))))
 $(CELL_ECO_RESULTS)/6_1_fill.sdc: $(CELL_ECO_RESULTS)/6_1_fill.odb
 	cp $(CELL_ECO_RESULTS)/5_route.sdc $@
 
+# the scan step writes the new chain order beside its database
+$(CELL_ECO_RESULTS)/scan_chains.txt: $(CELL_ECO_RESULTS)/6_0_scan.odb ;
+
 # final database, DEF, netlist and parasitics, then the GDS merge
 $(CELL_ECO_RESULTS)/6_final.odb $(CELL_ECO_RESULTS)/6_final.def $(CELL_ECO_RESULTS)/6_final.v \
     $(CELL_ECO_RESULTS)/6_final.spef &: $(CELL_ECO_RESULTS)/6_1_fill.odb $(CELL_ECO_RESULTS)/6_1_fill.sdc
