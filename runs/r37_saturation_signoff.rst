@@ -202,13 +202,13 @@ the link that cost least wire, so 12 chains are one flop longer. Chains 0 to
 3, 5 to 11, 13 and 14 now hold 761 flops and chains 4 and 12 hold 760. Chain
 15 (``clk_cfg``) is untouched, and every chain keeps its first and last flop.
 Five links added no wire, and the longest added 67.5 um (chain 11, to
-``u_regs.saturation[1]``). The link into ``u_regs.saturation[2]`` came 1.6 ps
-under the flow's hold margin of 10 ps at FF in shift mode, and took the spare
-buffer ``spare_5_bufx2_10`` of spare group 5, 38.1 um from the link's middle.
-Spares serve no other part of the change, and 499 of 500 are left (1.04% of
-the cells). Each new flop hangs on the nearest leaf of the ungated ``clk_dsp``
+``u_regs.saturation[1]``). The link into ``u_regs.saturation[2]`` came under
+the flow's hold margin of 10 ps at FF in shift mode, and took the spare buffer
+``spare_5_bufx2_10`` of spare group 5, 38.1 um from the link's middle. Spares
+serve no other part of the change, and 499 of 500 are left (1.04% of the
+cells). Each new flop hangs on the nearest leaf of the ungated ``clk_dsp``
 tree, within 1.9 to 17.7 um: ``clknet_leaf_43`` (2 flops), 46 (3), 47 (1), 48
-(2), 89 (1) and 101 (3). On the routed layout leaf 46's old sinks arrive 7 to
+(2), 89 (1) and 101 (3). On the routed layout leaf 46's old sinks arrive 8 to
 10 ps later at SS, the others 0.5 to 5 ps, and the register skew of
 ``clk_dsp`` is 30.8 ps at SS and 18.8 ps at FF against 31.0 and 18.7 ps
 before.
@@ -324,6 +324,5 @@ After this run the ``saturation_reset`` run was extended (commit f0abc6a) so
 that a delay line that keeps its samples through ``rst_dsp_n`` shows in
 ``SATURATION`` and in the outputs, and with it the same three survive.
 
-The DRC deck drew 41 of the 204 windows, as for release 1.5, and further
-draws were not made on this layout. The sign-off's run on the extended bench
-is that of the release run.
+The DRC deck drew 41 of the 204 windows, as for release 1.5, and R38 made
+further draws. R38 is also the whole sign-off on the extended bench.

@@ -453,3 +453,15 @@ before the clock tree use ideal clocks and estimated wires.
      - 0 in judged rules
      - 7,932.6
      - r37_saturation_signoff
+   * - R38
+     - c005938
+     - 14
+     - release 1.6 rebuilt from a fresh tree, whole sign-off: SIGNOFF PASS,
+       the routed DEF of R37; six more DRC draws on it, each passed
+     - +41.5
+     - 0
+     - +25.3 / +9.8
+     - as R37
+     - 0 in judged rules; 148 of 204 windows reached
+     - 7,932.6
+     - r38_saturation_rebuild
