@@ -294,9 +294,10 @@ saturate. The specification now carries each fix.
        would also need hold repair.
      - serious
      - The new flops hang on the nearest leaf of the ``clk_dsp`` tree whose
-       sinks have no clock gate, and each joins a chain between two ungated
-       flops. Links into and out of new flops must meet hold in shift mode at
-       FF.
+       sinks have no clock gate. Each joins a chain beside the flops whose link
+       it lengthens least, gated or not, and every link into and out of a new
+       flop must meet hold in shift mode at FF, with a spare buffer where it
+       does not.
      - scan shift simulation through every chain; hold in shift mode at SS, TT
        and FF; bench run ``saturation_reset``
      - passes (R37)

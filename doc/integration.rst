@@ -2573,9 +2573,11 @@ It is built in a tree of its own (``build/sat/tree``, with its results in
 ``build/sat/work``) from release 1.5's patches and ``eco/saturation.patch``,
 starting from release 1.5's routed results. Its figures come from R37, the
 whole sign-off of ``make sat-signoff`` on the files of commit da502fd, which
-gave SIGNOFF PASS and whose figures commit cb83948 records. Its release run,
-``make signoff SIGNOFF_ARGS=--release`` in a clean clone, has not been made,
-so release 1.6 is not released yet.
+gave SIGNOFF PASS and whose figures commit cb83948 records. R38 rebuilt it
+from a fresh tree on commit c005938, with the same routed DEF, and signed it
+off again with its final bench. Its release run, ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone, has not been made, so release 1.6
+is not released yet.
 
 What a top that placed release 1.5 changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

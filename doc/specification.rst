@@ -2449,10 +2449,11 @@ Scan
 The flags and bits are scan flip-flops of the kind that release 1.5 uses, on
 the nearest leaf of the ``clk_dsp`` tree whose sinks have no clock gate.
 Each joins, of the ``clk_dsp`` chains that are shortest at that point, the
-nearest one, between two of its flops that have no clock gate either. The
-chains keep their ends at their pins and stay within one flop of each
-other's length, and a link into or out of a new flop must meet hold in
-shift mode at FF. A top takes the chain file of release 1.6's own views.
+nearest one, between the two neighbouring flops of that chain whose link it
+lengthens least, whether or not their clocks are gated. The chains keep their
+ends at their pins and stay within one flop of each other's length, and every
+link into or out of a new flop must meet hold in shift mode at FF, with a
+spare buffer where it does not. A top takes the chain file of release 1.6's own views.
 
 Identification
 ~~~~~~~~~~~~~~
