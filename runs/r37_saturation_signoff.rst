@@ -44,6 +44,16 @@ routed database to the GDS, on 8 threads.
 The change
 ----------
 
+.. image:: layout_compact.png
+   :alt: routed layout of release 1.5
+
+.. image:: layout_saturation.png
+   :alt: routed layout of release 1.6, with the change's new cells highlighted and their nets in focus
+
+The first picture is release 1.5's routed layout (R32), the second release
+1.6's, drawn by ``make sat-cell-eco-picture`` with the new cells highlighted
+and the nets that they drive in focus.
+
 The ECO stage applied the plan of R35 to a copy of release 1.5's routed
 database. It created the 12 flops as ``SDFHx1_ASAP7_75t_L`` and the 112 gates,
 reconnected ``u_regs.read_data[7:0]``, removed the 58 gates left without a
