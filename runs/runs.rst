@@ -465,3 +465,15 @@ before the clock tree use ideal clocks and estimated wires.
      - 0 in judged rules; 148 of 204 windows reached
      - 7,932.6
      - r38_saturation_rebuild
+   * - R40
+     - da502fd (the layout of R37)
+     - 14
+     - DRC draws on release 1.6's new cells, seeds 8, 9 and 14, each passed
+     -
+     -
+     -
+     -
+     - 0 in judged rules; 163 of 204 windows reached, 33 of the 33 with a
+       new cell
+     -
+     - r40_saturation_drc_draws
