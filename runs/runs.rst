@@ -465,6 +465,19 @@ before the clock tree use ideal clocks and estimated wires.
      - 0 in judged rules; 148 of 204 windows reached
      - 7,932.6
      - r38_saturation_rebuild
+   * - R39
+     - 4f8896e (release 1.6)
+     - 14, 14, 12, 14, 14, 14, 14
+     - release run of all seven releases from a clean clone, SIGNOFF PASS for
+       each with the release bars; every routed DEF as before
+     - +65.1, +65.1, +58.2, +70.1, +40.4 (at 833 ps), +41.4, +41.5
+     - 0
+     - +18.0 / +5.8, +17.9 / +5.7, +22.5 / +5.1, +26.0 / +7.9, +19.6 / +7.3,
+       +25.3 / +9.8, +25.3 / +9.8
+     - 0 router violations
+     - 0 in judged rules
+     - 8,246.8, 8,246.8, 7,272.6, 7,980.5, 8,318.9, 7,922.8, 7,932.6
+     - r39_release
    * - R40
      - da502fd (the layout of R37)
      - 14
