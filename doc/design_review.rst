@@ -510,4 +510,4 @@ Each change is checked against the findings above that it touches.
        four-state simulation with the new bits known after each reset, the
        crossing check and ``scan-ends``, all in ``make sat-signoff``. The
        routed netlist is proved equal to the patched RTL
-     - passes (R37)
+     - passes (R37, and the release run R39)

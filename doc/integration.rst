@@ -2575,9 +2575,9 @@ starting from release 1.5's routed results. Its figures come from R37, the
 whole sign-off of ``make sat-signoff`` on the files of commit da502fd, which
 gave SIGNOFF PASS and whose figures commit cb83948 records. R38 rebuilt it
 from a fresh tree on commit c005938, with the same routed DEF, and signed it
-off again with its final bench. Its release run, ``make signoff
-SIGNOFF_ARGS=--release`` in a clean clone, has not been made, so release 1.6
-is not released yet.
+off again with its final bench. Release 1.6 is commit 4f8896e: its release run
+R39 rebuilt the same layout byte for byte in a clean clone and signed it off
+with the release bars.
 
 What a top that placed release 1.5 changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
