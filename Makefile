@@ -17,11 +17,13 @@ BENCH_INCLUDES := $(call design,["bench"].get("inc") or [])
 BENCH_DEFINES := $(call design,["bench"].get("defines") or [])
 BENCH_TIMESCALE := $(call design,["bench"].get("timescale") or "")
 PERIOD_NS := $(call design,["clocks"][0]["period_ns"])
+MEMORY_MACROS := $(call design,["macros"])
 else
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 BENCH_TOP := chz_tb
 BENCH_FILES := tb/chz_tb.sv
 PERIOD_NS := 1
+MEMORY_MACROS := fakeram7_128x64 fakeram7_64x256
 endif
 SIM_MODELS := $(sort $(wildcard sim/*.sv))
 
@@ -51,7 +53,7 @@ all: synth place
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LIBS := $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120 INVBUF_$(vt)VT_SS_nldm_220122 \
 		OA_$(vt)VT_SS_nldm_211120 SIMPLE_$(vt)VT_SS_nldm_211120 SEQ_$(vt)VT_SS_nldm_220123,$(KIT)/asap7sc7p5t_$(group).lib)) \
-	$(KIT)/fakeram7_128x64.lib $(KIT)/fakeram7_64x256.lib
+	$(foreach macro,$(MEMORY_MACROS),$(KIT)/$(macro).lib)
 
 $(KIT)/%.lib: $(ASAP7_LIB)/%.lib.gz
 	@mkdir -p $(@D)

@@ -8,7 +8,7 @@ from pathlib import Path
 
 WORDS = 1024
 MASK = (1 << WORDS) - 1
-SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram")
+SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fake")
 
 
 def read_liberty(paths):

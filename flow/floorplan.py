@@ -19,10 +19,11 @@ TAP_DISTANCE = 25.0
 STORE_CHANNEL_MIN = 4.32
 BANK_CHANNEL_MIN = 4.32
 SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
-BANK_MASTER = "fakeram7_128x64"
-STORE_MASTER = "fakeram7_64x256"
+BANK_MACRO = "fakeram7_128x64"
+STORE_MACRO = "fakeram7_64x256"
 PIN_LAYERS = {"left": ["M4", "M6"], "right": ["M4", "M6"], "top": ["M5", "M7"], "bottom": ["M5", "M7"]}
 TRACK_PITCH = {"M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+M5_TRACK_OFFSET = 0.012
 # pin placement keeps pins two tracks apart by default
 PIN_TRACKS_APART = 2
 
@@ -279,6 +280,33 @@ def main():
     store_band = read_setting(args.config, "FLOORPLAN_STORE", ["west"])[0]
     if store_band not in ("west", "spine"):
         sys.exit(f"floorplan: FLOORPLAN_STORE = {store_band}, not west or spine")
+
+    # the memories: one macro a bank, and a store of one macro, or of four that each hold a
+    # quarter of the word, in two stacks of two facing each other across one channel
+    bank_master = read_setting(args.config, "BANK_MACRO", [BANK_MACRO])[0]
+    store_master = read_setting(args.config, "STORE_MACRO", [STORE_MACRO])[0]
+    store_parts = int(read_setting(args.config, "STORE_MACROS", ["1"])[0])
+    memory_settings = read_setting(args.config, "BANK_MACRO", []) != []
+    south_gap = float(read_setting(args.config, "BANK_SOUTH_GAP", ["0"])[0])
+
+    # banks a column, west to east. by default the first column takes the odd bank.
+    column_banks = [int(value) for value in read_setting(args.config, "BANK_COLUMNS", [])]
+    if not column_banks:
+        column_banks = [math.ceil(banks / 2), banks // 2]
+    if sum(column_banks) != banks or min(column_banks) < 1:
+        sys.exit(f"floorplan: BANK_COLUMNS = {column_banks} for {banks} banks")
+    column_names = [f"column{index}" for index in range(len(column_banks))]
+    if store_parts not in (1, 4) or (store_parts == 4 and store_band != "west"):
+        sys.exit(f"floorplan: a store of {store_parts} macros in the {store_band} band")
+
+    # the side of each column's banks on which their pins lie. a column whose pins face east
+    # and the next, whose pins face west, share one channel between them.
+    column_pins = read_setting(args.config, "BANK_COLUMN_PINS", ["east"] * len(column_banks))
+    if len(column_pins) != len(column_banks) or set(column_pins) - {"east", "west"}:
+        sys.exit(f"floorplan: BANK_COLUMN_PINS = {column_pins} for {len(column_banks)} bank columns")
+    shared = [(pins == "east" and index + 1 < len(column_pins) and column_pins[index + 1] == "west") or
+              (pins == "west" and index > 0 and column_pins[index - 1] == "east")
+              for index, pins in enumerate(column_pins)]
     sizes, inputs, (site_w, row_h) = read_lef(args.lef)
     instances = read_instances(args.netlist)
 
@@ -291,7 +319,7 @@ def main():
     for (name, master, _), unit in zip(instances, units):
         if master not in sizes:
             sys.exit(f"floorplan: no LEF size for {master} ({name})")
-        if master in (BANK_MASTER, STORE_MASTER):
+        if master in (bank_master, store_master):
             macros.append((name, master))
             continue
         if master.startswith("TIE"):
@@ -301,24 +329,24 @@ def main():
         match = re.match(r"^\w+\[(\d+)\]\.u_lane\.", name)
         if match:
             lane_indexes.add(int(match.group(1)))
-    bank_count = sum(1 for _, m in macros if m == BANK_MASTER)
-    store_count = sum(1 for _, m in macros if m == STORE_MASTER)
-    if bank_count != banks or store_count != 1:
-        sys.exit(f"floorplan: {bank_count} banks and {store_count} stores, expected {banks} and 1")
+    bank_count = sum(1 for _, m in macros if m == bank_master)
+    store_count = sum(1 for _, m in macros if m == store_master)
+    if bank_count != banks or store_count != store_parts:
+        sys.exit(f"floorplan: {bank_count} banks and {store_count} store macros, expected {banks} and {store_parts}")
     if lane_indexes and lane_indexes != set(range(args.lanes)):
         sys.exit(f"floorplan: the netlist has lanes {sorted(lane_indexes)}, LANES = {args.lanes}")
 
-    bank_w, bank_h = sizes[BANK_MASTER]
-    store_w, store_h = sizes[STORE_MASTER]
+    bank_w, bank_h = sizes[bank_master]
+    store_w, store_h = sizes[store_master]
 
     # room in front of each macro's pins for about five hold buffers an input
     buffer_area = sizes[HOLD_BUFFER][0] * sizes[HOLD_BUFFER][1]
     hold_room = {}
-    for master, height in ((BANK_MASTER, bank_h), (STORE_MASTER, store_h)):
+    for master, height in ((bank_master, bank_h), (store_master, store_h)):
         width = inputs[master] * HOLD_BUFFERS * buffer_area / HOLD_DENSITY / height
         hold_room[master] = math.ceil(width / (4 * site_w)) * 4 * site_w
     cell_area = sum(unit_area.values())
-    macro_area = bank_count * bank_w * bank_h + store_w * store_h
+    macro_area = bank_count * bank_w * bank_h + store_count * store_w * store_h
     tap_w, tap_h = sizes.get("TAPCELL_ASAP7_75t_L", (0.108, 0.27))
 
     # core from utilization, with end caps on each row piece and taps in a checkerboard
@@ -327,7 +355,7 @@ def main():
     for _ in range(4):
         width = math.sqrt(core_area * ASPECT)
         rows = round(core_area / width / row_h)
-        macro_rows = (bank_count * bank_h + store_h) / row_h
+        macro_rows = (bank_count * bank_h + store_count * store_h) / row_h
         taps = 2 * rows + macro_rows + rows * width / (4 * TAP_DISTANCE)
         core_area = (cell_area + taps * tap_w * tap_h + macro_area) / utilization_goal
     # eight rows (2.16 um) is the least step on both the row grid and the M4 tracks, so
@@ -356,29 +384,38 @@ def main():
     west_area = sum(unit_area.get(u, 0.0) for u in west_units)
     spine_area = sum(unit_area.get(u, 0.0) for u in spine_units)
     east_area = unit_area.get("u_fmt", 0.0)
-    column_area = unit_area.get("u_sbuf", 0.0) / 2
-    first_column_banks = math.ceil(banks / 2)
-    widths = {
-        "west": per_height(west_area),
-        "column0": max(bank_w + 2 * MACRO_HALO + hold_room[BANK_MASTER] + BANK_CHANNEL_MIN,
-                       per_height(column_area) + first_column_banks * bank_w * bank_h / core_h),
-        "column1": max(bank_w + 2 * MACRO_HALO + hold_room[BANK_MASTER] + BANK_CHANNEL_MIN,
-                       per_height(column_area) + (banks - first_column_banks) * bank_w * bank_h / core_h),
-        "spine": per_height(spine_area),
-        "lanes": per_height(lanes_area),
-        "east": per_height(east_area),
-    }
+    column_area = unit_area.get("u_sbuf", 0.0) / len(column_banks)
+    first_column_banks = column_banks[0]
+    widths = {"west": per_height(west_area)}
+    for name, count, half in zip(column_names, column_banks, shared):
+        channel = BANK_CHANNEL_MIN / 2 if half else BANK_CHANNEL_MIN
+        widths[name] = max(bank_w + 2 * MACRO_HALO + hold_room[bank_master] + channel,
+                           per_height(column_area) + count * bank_w * bank_h / core_h)
+    widths.update({"spine": per_height(spine_area), "lanes": per_height(lanes_area), "east": per_height(east_area)})
 
     # the store's band is a macro band. in the west band the store stands on the core's
     # edge, so it needs a halo on its east side alone.
     store_halos = 1 if store_band == "west" else 2
-    widths[store_band] = max(store_w + store_halos * MACRO_HALO + hold_room[STORE_MASTER] + STORE_CHANNEL_MIN,
-                             widths[store_band] + store_w * store_h / core_h)
+    store_least = store_w + store_halos * MACRO_HALO + hold_room[store_master] + STORE_CHANNEL_MIN
+    # four store macros stand in a west stack flush with the core's edge and an east stack that
+    # faces it, with both hold strips in the channel between them
+    store_facing = store_w + 2 * MACRO_HALO + hold_room[store_master]
+    if store_parts == 4:
+        store_least += store_facing
+    widths[store_band] = max(store_least, widths[store_band] + store_count * store_w * store_h / core_h)
 
     # the logic bands share what the macro bands leave. the register port, resets and glue
     # spread over every band, and a macro column wider than its own logic needs takes some
     # of its neighbours'.
-    fixed = tuple(band for band in widths if band in ("column0", "column1", store_band))
+    fixed = tuple(band for band in widths if band in (*column_names, store_band))
+    # the west band of a four-macro store shares the squeeze with the logic bands, down to the
+    # width that the store itself needs
+    if store_parts == 4:
+        fixed = tuple(column_names)
+        stretch = (core_w - sum(widths[b] for b in fixed)) / sum(widths[b] for b in widths if b not in fixed)
+        if widths[store_band] * stretch < store_least:
+            widths[store_band] = store_least
+            fixed = (*column_names, store_band)
     stretch = (core_w - sum(widths[b] for b in fixed)) / sum(widths[b] for b in widths if b not in fixed)
     if stretch < 0.8:
         sys.exit(f"floorplan: the macro bands leave the logic bands {100 * stretch:.0f}% of their area")
@@ -389,7 +426,7 @@ def main():
     core_lx = core_ly = CORE_MARGIN
     bands = {}
     x = core_lx
-    for band in ("west", "column0", "column1", "spine", "lanes", "east"):
+    for band in ("west", *column_names, "spine", "lanes", "east"):
         right = core_lx + core_w if band == "east" else snap(x + widths[band], site_w)
         bands[band] = [round(x, 4), round(right, 4)]
         x = right
@@ -407,19 +444,32 @@ def main():
 
     # coefficient store, mirrored so that its pins face east. in the spine it stands at the
     # middle of the core height and as far east as its hold strip and channel allow.
+    macro_step = ROW_STEP * row_h
+    on_site = lambda x: round(core_lx + math.ceil((x - core_lx) / site_w - 1e-6) * site_w, 4)
+    on_step = lambda y: round(core_ly + math.floor((y - core_ly) / macro_step + 1e-6) * macro_step, 4)
     if store_band == "west":
         store_origin = [core_lx, core_ly]
+        store_origins = [store_origin]
+        store_orients = ["MY"]
+        if store_parts == 4:
+            east_x = on_site(core_lx + store_w + 2 * MACRO_HALO + 2 * hold_room[store_master] + STORE_CHANNEL_MIN)
+            # the upper macro of a stack stands on the next step of the grid, so its pins
+            # stay on the M4 tracks
+            upper_y = round(core_ly + math.ceil(store_h / macro_step - 1e-6) * macro_step, 4)
+            store_origins = [[core_lx, core_ly], [core_lx, upper_y], [east_x, core_ly], [east_x, upper_y]]
+            store_orients = ["MY", "MY", "R0", "R0"]
     else:
-        macro_step = ROW_STEP * row_h
         store_lx = bands["spine"][1] - STORE_CHANNEL_MIN - hold_room[STORE_MASTER] - MACRO_HALO - store_w
         store_lx = max(core_lx + math.floor((store_lx - core_lx) / site_w + 1e-6) * site_w,
                        bands["spine"][0] + MACRO_HALO)
         store_ly = core_ly + round((core_h - store_h) / 2 / macro_step) * macro_step
         store_origin = [round(store_lx, 4), round(store_ly, 4)]
+        store_origins = [store_origin]
 
     # pin plan: edge, range along it in um, ports
     # the sample input takes the west edge above the store, or all of it
-    sample_low = core_ly + store_h + MACRO_HALO if store_band == "west" else core_ly
+    store_top = max(y for _, y in store_origins) + store_h if store_band == "west" else core_ly
+    sample_low = store_top + MACRO_HALO if store_band == "west" else core_ly
     lane_lx = bands["lanes"][0]
     north_low = bands["column0"][0]
     pins = {
@@ -475,6 +525,35 @@ def main():
         "pin_layers": PIN_LAYERS,
         "store": {"band": store_band, "origin": store_origin, "orientation": "MY"},
     }
+    # banks of a column from the north edge down to the south gap, on the eight-row grid,
+    # at the west side of a column whose pins face east and the east side of one facing west
+    bank_origins = []
+    bank_orients = []
+    for name, count, facing in zip(column_names, column_banks, column_pins):
+        if facing == "east":
+            x = on_site(bands[name][0] + MACRO_HALO)
+            # the router left spacing faults on M4 at every pin of a mirrored register file
+            # whose pins had an M5 track within 12 nm of their outer edge, so such a column
+            # moves east by a site or two
+            while (x + bank_w - M5_TRACK_OFFSET + 1e-6) % TRACK_PITCH["M5"] < 0.016 - 1e-6:
+                x = round(x + site_w, 4)
+        else:
+            x = on_site(bands[name][1] - MACRO_HALO - bank_w - site_w + 1e-6)
+        highest = on_step(core_uy - bank_h)
+        lowest = core_ly + math.ceil(south_gap / macro_step - 1e-6) * macro_step
+        for index in range(count):
+            y = highest if count == 1 else highest - index * (highest - lowest) / (count - 1)
+            bank_origins.append([x, on_step(y)])
+            bank_orients.append("MY" if facing == "east" else "R0")
+
+    if memory_settings:
+        plan["memories"] = {bank_master: "bank", store_master: "store"}
+        plan["column_banks"] = column_banks
+        plan["column_pins"] = column_pins
+        plan["store"]["origins"] = store_origins
+        plan["store"]["orients"] = store_orients
+        plan["bank_origins"] = bank_origins
+        plan["bank_orients"] = bank_orients
     if pin_order:
         plan["pin_order"] = str(order_path)
     if pin_places:
@@ -496,9 +575,16 @@ def main():
         values = {
             "lanes": args.lanes, "banks": banks, "core_lx": core_lx, "core_ly": core_ly,
             "core_ux": core_ux, "core_uy": core_uy, "halo": MACRO_HALO,
-            "hold_room_bank": round(hold_room[BANK_MASTER], 4), "hold_room_store": round(hold_room[STORE_MASTER], 4),
+            "hold_room_bank": round(hold_room[bank_master], 4), "hold_room_store": round(hold_room[store_master], 4),
             "first_column_banks": first_column_banks,
         }
+        if memory_settings:
+            values.update({"bank_macro": bank_master, "store_macro": store_master,
+                           "column_banks": f"{{{' '.join(map(str, column_banks))}}}",
+                           "store_origins": "{" + " ".join(f"{{{x:g} {y:g}}}" for x, y in store_origins) + "}",
+                           "store_orients": "{" + " ".join(store_orients) + "}",
+                           "bank_origins": "{" + " ".join(f"{{{x:g} {y:g}}}" for x, y in bank_origins) + "}",
+                           "bank_orients": "{" + " ".join(bank_orients) + "}"})
         for band, (left, right) in bands.items():
             values[f"{band}_lx"] = left
             values[f"{band}_ux"] = right

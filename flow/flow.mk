@@ -5,8 +5,9 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/chz/base
 FLOW_NETLIST := build/synth/chz.v
 FLOW_SDC := constraints/chz_func.sdc
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+MEMORY_MACROS ?= fakeram7_128x64 fakeram7_64x256
 FLOW_LEFS := $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(FLOW_KIT)/lef/fakeram7_128x64.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef
+             $(foreach macro,$(MEMORY_MACROS),$(FLOW_KIT)/lef/$(macro).lef)
 FLOW_FLOORPLAN_HOOKS := $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_swap.tcl macros.tcl pdn.tcl) \
   $(FLOW_ROOT)/tools/pnr_settings.tcl \
   $(FLOW_WORK)/settings.sha

@@ -24,21 +24,41 @@ proc keep_hold_room {inst width} {
   set box [$inst getBBox]
   set left [expr {[$box xMax] + [ord::microns_to_dbu $::floorplan(halo)]}]
   set right [expr {$left + [ord::microns_to_dbu $width]}]
+  # an unmirrored macro has its pins on its west edge
+  if {[$inst getOrient] eq "R0"} {
+    set right [expr {[$box xMin] - [ord::microns_to_dbu $::floorplan(halo)]}]
+    set left [expr {$right - [ord::microns_to_dbu $width]}]
+  }
   set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
   $blockage setSoft
 }
 
-# coefficient store where the floorplan puts it, pins facing east
-set store [macros_of fakeram7_64x256]
-if {[llength $store] != 1} {
-  utl::error FLW 901 "expected one coefficient store, found [llength $store]"
+# the memories' macros, by default the SRAMs of one macro a bank and one for the store
+set bank_macro fakeram7_128x64
+set store_macro fakeram7_64x256
+set store_origins [list [list $::floorplan(store_lx) $::floorplan(store_ly)]]
+set store_orients {MY}
+if {[info exists ::floorplan(bank_macro)]} {
+  set bank_macro $::floorplan(bank_macro)
+  set store_macro $::floorplan(store_macro)
+  set store_origins $::floorplan(store_origins)
+  set store_orients $::floorplan(store_orients)
 }
-place_macro -macro_name [$store getName] -location [list $::floorplan(store_lx) $::floorplan(store_ly)] -orientation MY
-keep_hold_room $store $::floorplan(hold_room_store)
 
-# banks in two columns, the first column from bank 0 at the north
+# coefficient store where the floorplan puts it, pins facing east, or for a store of four
+# macros in the order of the word's bits, two facing east and two facing west
+set store [lmap name [lsort -dictionary [lmap inst [macros_of $store_macro] {$inst getName}]] {$block findInst $name}]
+if {[llength $store] != [llength $store_origins]} {
+  utl::error FLW 901 "expected [llength $store_origins] coefficient store macros, found [llength $store]"
+}
+foreach part $store origin $store_origins orient $store_orients {
+  place_macro -macro_name [$part getName] -location $origin -orientation $orient
+  keep_hold_room $part $::floorplan(hold_room_store)
+}
+
+# banks in columns, each column from its lowest-numbered bank at the north
 set banks {}
-foreach name [lsort -dictionary [lmap inst [macros_of fakeram7_128x64] {$inst getName}]] {
+foreach name [lsort -dictionary [lmap inst [macros_of $bank_macro] {$inst getName}]] {
   lappend banks [$block findInst $name]
 }
 if {[llength $banks] != $::floorplan(banks)} {
@@ -48,6 +68,15 @@ set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
 set columns [list \
   [list $::floorplan(column0_lx) [lrange $banks 0 [expr {$::floorplan(first_column_banks) - 1}]]] \
   [list $::floorplan(column1_lx) [lrange $banks $::floorplan(first_column_banks) end]]]
+
+# where the floorplan gives every bank's place, the banks of each column stand at those
+if {[info exists ::floorplan(bank_origins)]} {
+  set columns {}
+  foreach bank $banks origin $::floorplan(bank_origins) orient $::floorplan(bank_orients) {
+    place_macro -macro_name [$bank getName] -location $origin -orientation $orient
+    keep_hold_room $bank $::floorplan(hold_room_bank)
+  }
+}
 
 # with BANK_SOUTH_GAP the lowest bank of each column stands that far above the core's south
 # edge, so that the ends of scan chains whose pins lie under a bank can sit beside their pins
@@ -64,7 +93,11 @@ set first_heights {}
 foreach column $columns {
   lassign $column column_lx members
   set x [snap [expr {$column_lx + $halo}] $::floorplan(core_lx) $site_width]
-  set pitch [expr {($::floorplan(core_uy) - $::floorplan(core_ly) - $south_gap - $bank_height) / ([llength $members] - 1)}]
+  # a column of one bank stands at the north edge
+  set pitch 0.0
+  if {[llength $members] > 1} {
+    set pitch [expr {($::floorplan(core_uy) - $::floorplan(core_ly) - $south_gap - $bank_height) / ([llength $members] - 1)}]
+  }
   set index 0
   foreach bank $members {
     set y [snap [expr {$::floorplan(core_uy) - $bank_height - $index * $pitch}] $::floorplan(core_ly) $macro_step]

@@ -34,6 +34,12 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories: M4 supply pins joined to the M5 straps above them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x256} \
+set memory_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memory_masters] \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid memories -layers {M4 M5}

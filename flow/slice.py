@@ -112,7 +112,7 @@ def read_fixed_cells(def_path, widths):
     taken = {}
     for match in re.finditer(r"-\s+\S+\s+(\S+)[^;]*?\+\s+FIXED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
         master = match.group(1)
-        if master in widths and not master.startswith("fakeram"):
+        if master in widths and not master.startswith("fake"):
             left = int(match.group(2)) / scale
             taken.setdefault(round(int(match.group(3)) / scale, 4), []).append((left, left + widths[master]))
     return taken

@@ -173,13 +173,21 @@ def check_macros(check, plan, placed, masters):
     halo = plan["macro_halo"]
     macros = {name: c for name, c in placed["components"].items()
               if masters[c["master"]]["class"].startswith("BLOCK")}
-    banks = sorted((n for n, c in macros.items() if MEMORIES.get(c["master"]) == "bank"),
-                   key=lambda n: [int(v) if v.isdigit() else v for v in re.split(r"(\d+)", n)])
-    stores = [n for n, c in macros.items() if MEMORIES.get(c["master"]) == "store"]
-    check.report("macro count", len(banks) == plan["banks"] and len(stores) == 1 and len(macros) == len(banks) + 1,
-                 f"{len(banks)} banks and {len(stores)} coefficient stores of {len(macros)} macros, "
-                 f"planned {plan['banks']} and 1")
+    memories = plan.get("memories", MEMORIES)
+    in_order = lambda n: [int(v) if v.isdigit() else v for v in re.split(r"(\d+)", n)]
+    banks = sorted((n for n, c in macros.items() if memories.get(c["master"]) == "bank"), key=in_order)
+    stores = sorted((n for n, c in macros.items() if memories.get(c["master"]) == "store"), key=in_order)
+    store = plan.get("store", {"band": "west", "origin": core[:2]})
+    store_origins = store.get("origins", [store["origin"]])
+    check.report("macro count", len(banks) == plan["banks"] and len(stores) == len(store_origins)
+                 and len(macros) == len(banks) + len(stores),
+                 f"{len(banks)} banks and {len(stores)} coefficient store macros of {len(macros)} macros, "
+                 f"planned {plan['banks']} and {len(store_origins)}")
 
+    # every macro mirrored, pins east, unless the plan faces some west (N, unmirrored)
+    planned = dict(zip(banks, plan.get("bank_orients", [])))
+    planned.update(zip(stores, store.get("orients", [])))
+    planned = {name: {"MY": MIRRORED, "R0": "N"}.get(orient, orient) for name, orient in planned.items()}
     problems = []
     boxes = {}
     for name, component in macros.items():
@@ -188,20 +196,21 @@ def check_macros(check, plan, placed, masters):
             continue
         box = component_box(masters, component)
         boxes[name] = box
-        if component["orient"] != MIRRORED:
-            problems.append(f"{name} is {component['orient']}, planned {MIRRORED} (MY, pins east)")
+        orient = planned.get(name, MIRRORED)
+        if component["orient"] != orient:
+            problems.append(f"{name} is {component['orient']}, planned {orient}")
         if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
             problems.append(f"{name} lies outside the core")
+    column_banks = plan.get("column_banks", [plan["first_column_banks"], plan["banks"] - plan["first_column_banks"]])
+    column_of = [column for column, count in enumerate(column_banks) for _ in range(count)]
     for index, name in enumerate(banks):
         if name not in boxes:
             continue
-        band = "column0" if index < plan["first_column_banks"] else "column1"
-        left, right = plan["bands"][band]
+        band = f"column{column_of[index]}" if index < len(column_of) else "column?"
+        left, right = plan["bands"].get(band, [0.0, 0.0])
         if not (left - 1e-6 <= boxes[name][0] and boxes[name][2] <= right + 1e-6):
             problems.append(f"{name} is not in its bank column {band} ({left} to {right} um)")
-    store = plan.get("store", {"band": "west", "origin": core[:2]})
-    for name in stores:
-        origin = store["origin"]
+    for name, origin in zip(stores, store_origins):
         if name in boxes and (abs(boxes[name][0] - origin[0]) > 1e-3 or abs(boxes[name][1] - origin[1]) > 1e-3):
             problems.append(f"{name} is at {boxes[name][0]:.3f}, {boxes[name][1]:.3f} um, "
                             f"planned {origin[0]:.3f}, {origin[1]:.3f} um in the {store['band']} band")
@@ -211,7 +220,7 @@ def check_macros(check, plan, placed, masters):
             if boxes_overlap(boxes[first], boxes[second]):
                 problems.append(f"{first} overlaps {second}")
     check.report("macro places and orientation", not problems, "; ".join(problems[:6]) or
-                 f"{len(boxes)} macros fixed in the core, mirrored, banks in their columns, "
+                 f"{len(boxes)} macros fixed in the core, oriented as planned, banks in their columns, "
                  f"store at its place in the {store['band']} band")
 
     intruders = []

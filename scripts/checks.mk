@@ -30,7 +30,7 @@ REPLAY_RTL ?= $(RTL_FILES)
 REPLAY_DIR ?= $(CHECKS_DIR)/replay
 
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
-MEMORY_MODELS := $(sort $(wildcard sim/fakeram7_*.sv))
+MEMORY_MODELS := $(sort $(wildcard sim/fake*.sv))
 
 .PHONY: checks checks-faults slvt-share spare-cells scan-shift scan-report four-state four-state-rtl four-state-netlist lane-load views-check
 .PHONY: scan-out-low

@@ -98,7 +98,8 @@ def main():
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"density report: FAIL inputs: {error}")
         return 1
-    if not cells or len(macros) != plan["banks"] + 1:
+    store_macros = len(plan.get("store", {}).get("origins", [None]))
+    if not cells or len(macros) != plan["banks"] + store_macros:
         print(f"density report: FAIL {len(cells)} cells and {len(macros)} macros in {args.def_path}")
         return 1
 
@@ -110,7 +111,7 @@ def main():
     # bands
     print(f"{'band':10s} {'from':>8s} {'to':>8s} {'width':>7s} {'cells um2':>10s} {'free um2':>9s} {'density':>8s} {'overflow':>8s}")
     total_used = total_free = 0.0
-    for band in BANDS:
+    for band in [band for band in plan["bands"] if band in BANDS or band.startswith("column")]:
         left, right = plan["bands"][band]
         used, free = density(cells, macros, (left, core[1], right, core[3]))
         total_used += used

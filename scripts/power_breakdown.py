@@ -40,7 +40,7 @@ def unit_of_name(name):
 
 
 def group_of(cell, name, clock_cells):
-    if cell.startswith("fakeram"):
+    if cell.startswith("fake"):
         return "memories"
     if cell.startswith("ICG") or name in clock_cells:
         return "clock network"
@@ -137,7 +137,7 @@ def main():
                     if load in visited:
                         continue
                     visited.add(load)
-                    if unit.get(load) and (cells[load][0].startswith(("SDF", "DFF", "fakeram"))
+                    if unit.get(load) and (cells[load][0].startswith(("SDF", "DFF", "fake"))
                                            or load in clock_cells or unit_of_name(load)):
                         counts[unit[load]] += 1
                     else:
@@ -183,7 +183,7 @@ def main():
         entry[3] += leak
         leakage += leak
         by_unit[unit[name]][group] += internal + switching + leak
-        if cell.startswith("fakeram"):
+        if cell.startswith("fake"):
             macro_count[cell] += 1
     if missing:
         sys.exit(f"power breakdown: {missing} instances of the table are not in the netlist")

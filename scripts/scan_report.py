@@ -7,7 +7,7 @@ import sys
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 DECLARATIONS = {"input", "output", "inout", "wire", "assign"}
-NOT_CELLS = ("TAPCELL", "FILLER", "DECAP", "fakeram")
+NOT_CELLS = ("TAPCELL", "FILLER", "DECAP", "fake")
 OUTPUTS = {"Y", "QN", "GCLK"}
 
 

@@ -8,7 +8,7 @@ from pathlib import Path
 PREFIX = "spare_"
 # spares at least this share of the standard cells, fill and taps aside
 SHARE = 0.01
-NOT_COUNTED = ("FILLER", "TAPCELL", "DECAP", "fakeram")
+NOT_COUNTED = ("FILLER", "TAPCELL", "DECAP", "fake")
 GROUP = collections.Counter({"INVx2": 2, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1, "OAI21x1": 1, "BUFx2": 2})
 TIE = "TIELOx1"
 

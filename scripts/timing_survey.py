@@ -195,9 +195,9 @@ def classify(path):
         return "port"
     if path["end_gate"]:
         return "clock-gate enable"
-    if path["end_cell"].startswith("fakeram"):
+    if path["end_cell"].startswith("fake"):
         return "macro input"
-    if path["start_cell"].startswith("fakeram"):
+    if path["start_cell"].startswith("fake"):
         return "memory to register"
     if unit_of(path["start"]) != unit_of(path["end"]):
         return "unit to unit"
