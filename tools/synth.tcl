@@ -1,4 +1,5 @@
-set options [dict merge {top chz lanes {} threads 8 include {} defines {}} [dict create {*}$argv]]
+set options [dict merge {top chz lanes {} threads 8 include {} defines {}
+    macros {fakeram7_128x64 fakeram7_64x256}} [dict create {*}$argv]]
 set top [dict get $options top]
 set out [dict get $options out]
 set kit [dict get $options kit]
@@ -14,15 +15,17 @@ foreach vt {L R} {
     }
 }
 read_liberty $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $kit/fakeram7_128x64.lib
-read_liberty $kit/fakeram7_64x256.lib
+foreach macro [dict get $options macros] {
+    read_liberty $kit/$macro.lib
+}
 
 # wires of the kit
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+foreach macro [dict get $options macros] {
+    read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # cells
@@ -101,7 +104,7 @@ foreach cell [get_cells *] {
     if {$area eq ""} {
         set area 0.0
     }
-    if {[string match fakeram* $name]} {
+    if {[string match fake* $name]} {
         incr macros
         set macro_area [expr {$macro_area + $area}]
         continue

@@ -7,7 +7,7 @@ EQCHECK := eqcheck
 SYNTH_THREADS := 8
 SYNTH_VERSION = $(shell $(GATESYN) --version)
 SYNTHESIZE = $(GATESYN) tools/synth.tcl out $(1) lanes "$(2)" kit $(KIT) sdc $(FUNC_SDC) \
-	threads $(SYNTH_THREADS) include "$(RTL_INCLUDES)" defines "$(RTL_DEFINES)" files "$(RTL_FILES)" \
+	threads $(SYNTH_THREADS) macros "$(MEMORY_MACROS)" include "$(RTL_INCLUDES)" defines "$(RTL_DEFINES)" files "$(RTL_FILES)" \
 	> $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
 
 # place and route: the flow's make call runs OpenROAD's commands on laypnr
