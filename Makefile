@@ -243,9 +243,9 @@ slice-report: $(FLOW_RESULTS)/6_final.def
 
 # whole sign-off: every stage to GDS and the views, the sign-off command, then the project's
 # own checks on the routed layout, and the same for the metal-only change, the 12-lane
-# derivative, the low-power layout, the 1.2 GHz speed grade, the cost-reduced outline and the
-# saturation status register on its layout after it. every step runs, and the target fails if
-# any failed.
+# derivative, the low-power layout, the 1.2 GHz speed grade, the cost-reduced outline, the
+# saturation status register on its layout after it and the register-file derivative. every
+# step runs, and the target fails if any failed.
 SIGNOFF_CORES ?= 12
 # --record after a change that moves the main figures, --release for a release
 SIGNOFF_ARGS ?=
@@ -267,4 +267,5 @@ signoff: gds views
 	$(MAKE) --no-print-directory fast-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory compact-signoff || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory sat-signoff || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory rf-signoff || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]

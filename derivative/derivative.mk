@@ -48,6 +48,16 @@ SATURATION_PATCHES := $(COMPACT_PATCHES) eco/saturation.patch
 SATURATION_DIR := build/sat
 SATURATION_TREE := $(SATURATION_DIR)/tree
 
+# the register-file derivative of release 1.7 is release 1.6's design on the kit's two-port
+# register files, built from release 1.6's patches and then its own, in a tree of its own, and
+# laid out anew on an outline of its own
+REGFILE_NAME := chz_rf
+REGFILE_LANES := 14
+REGFILE_RELEASE := 1.7
+REGFILE_PATCHES := $(SATURATION_PATCHES) derivative/regfile.patch
+REGFILE_DIR := build/rf
+REGFILE_TREE := $(REGFILE_DIR)/tree
+
 ifeq ($(wildcard derivative.txt),)
 
 # the project's root
@@ -135,6 +145,21 @@ sat-signoff: sat-tree sat-start
 sat-function: sat-tree
 	@$(MAKE) --no-print-directory -C $(SATURATION_TREE) derivative-function
 
+.PHONY: rf-tree rf-signoff rf-function
+rf-tree:
+	@python3 scripts/derivative_tree.py --root . $(addprefix --patch ,$(REGFILE_PATCHES)) --lanes $(REGFILE_LANES) \
+	  --name $(REGFILE_NAME) --tree $(REGFILE_TREE)
+
+# make rf-TARGET makes TARGET in the register-file derivative's tree, for example rf-place
+rf-%: rf-tree
+	@$(MAKE) --no-print-directory -C $(REGFILE_TREE) $*
+
+rf-signoff: rf-tree
+	@$(MAKE) --no-print-directory -C $(REGFILE_TREE) derivative-signoff
+
+rf-function: rf-tree
+	@$(MAKE) --no-print-directory -C $(REGFILE_TREE) derivative-function
+
 else
 
 # the derivative's tree
@@ -150,6 +175,9 @@ export VIEW_DSP_PERIOD := 833
 else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(COMPACT_NAME))
 DERIVATIVE_NAME := $(COMPACT_NAME)
 VIEWS_TITLE = release $(COMPACT_RELEASE), the cost-reduced outline $(COMPACT_NAME) of the 14-lane block
+else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(REGFILE_NAME))
+DERIVATIVE_NAME := $(REGFILE_NAME)
+VIEWS_TITLE = release $(REGFILE_RELEASE), the 14-lane block $(REGFILE_NAME) on two-port register files
 else ifeq ($(word 1,$(DERIVATIVE_MARK)),$(SATURATION_NAME))
 DERIVATIVE_NAME := $(SATURATION_NAME)
 VIEWS_TITLE = release $(SATURATION_RELEASE), the saturation status register on the layout of release $(COMPACT_RELEASE)
@@ -185,7 +213,7 @@ derivative-function:
 # short bursts and no address of the absent third channel, so replay and channel-regs cover them.
 ifneq ($(filter $(DERIVATIVE_NAME),$(LOWPOWER_NAME) $(FAST_NAME)),)
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends drop-in
-else ifeq ($(DERIVATIVE_NAME),$(COMPACT_NAME))
+else ifneq ($(filter $(DERIVATIVE_NAME),$(COMPACT_NAME) $(REGFILE_NAME)),)
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends
 else
 DERIVATIVE_CHECK_STEPS := place-check slice-report clock-report checks scan-out-low scan-ends channel-regs replay
