@@ -28,7 +28,7 @@ M5_TRACK_OFFSET = 0.012
 PIN_TRACKS_APART = 2
 
 
-def read_lef(paths):
+def read_lef(paths, tied=()):
     sizes = {}
     inputs = {}
     site = None
@@ -51,7 +51,8 @@ def read_lef(paths):
             elif words[0] == "PIN" and name:
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin and words[1] == "INPUT":
-                inputs[name[1]] += 1
+                if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in tied):
+                    inputs[name[1]] += 1
                 pin = None
     if site is None:
         sys.exit("floorplan: no core site in the LEF files")
@@ -307,7 +308,9 @@ def main():
     shared = [(pins == "east" and index + 1 < len(column_pins) and column_pins[index + 1] == "west") or
               (pins == "west" and index > 0 and column_pins[index - 1] == "east")
               for index, pins in enumerate(column_pins)]
-    sizes, inputs, (site_w, row_h) = read_lef(args.lef)
+    # macro inputs that the wrappers tie to a constant take no hold buffer
+    tied_pins = read_setting(args.config, "MACRO_TIED_PINS", [])
+    sizes, inputs, (site_w, row_h) = read_lef(args.lef, tied_pins)
     instances = read_instances(args.netlist)
 
     # measured cell area after the scan swap
@@ -533,8 +536,8 @@ def main():
         if facing == "east":
             x = on_site(bands[name][0] + MACRO_HALO)
             # the router left spacing faults on M4 at every pin of a mirrored register file
-            # whose pins had an M5 track within 12 nm of their outer edge, so such a column
-            # moves east by a site or two
+            # whose pins had an M5 track 8 nm inside their outer edge, so a column with a track
+            # less than 16 nm inside moves east by a site or two
             while (x + bank_w - M5_TRACK_OFFSET + 1e-6) % TRACK_PITCH["M5"] < 0.016 - 1e-6:
                 x = round(x + site_w, 4)
         else:
