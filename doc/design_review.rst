@@ -352,6 +352,98 @@ saturate. The specification now carries each fix.
        moved
      - passes (R37)
 
+Review of the register-file derivative
+--------------------------------------
+
+Release 1.7 puts release 1.6's function on the kit's two-port register files,
+which changes the memories, their wrappers and the floorplan. Its section of
+the specification was reviewed by a reviewer who had no part in it and got
+only the requirements, the specification and the register files' LEF and
+Liberty. The reviewer worked through a read and a write of one bank in one
+cycle, a register-port access to the store beside filter reads, the read data
+in cycles without a read, each reset alone in mid-traffic, the crossbar's
+wire budget from the new bank places, the store word's broadcast from four
+macros, the outline against the macros and their keep-outs, and IR drop on
+the smaller die. The first four showed no fault. The specification now
+carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - RF-1
+     - Both clock pins of every register file took the one gated clock, and
+       the Liberty charges 1.345 pJ on each edge of each pin. On the workload
+       the banks are clocked in 67.8% of cycles, so the macros' clock pins
+       would draw 26.7 mW against 12.9 mW in release 1.6, and the block about
+       77 mW against the limit of 69.2 mW.
+     - serious
+     - Each wrapper gates its read clock with the read enable and its write
+       clock with the write enable, so each pin has an edge only for its own
+       access.
+     - the sign-off's power goal
+     - the first layout, with one gate a wrapper, read 77.106 mW (R41)
+   * - RF-2
+     - The bands left the lane array 86% and the spine 85% of the widths that
+       their areas ask for at one density, and the width of a column could
+       not be derived from the stated rule. The hold strips counted the 64
+       write-mask pins, which are tied and take no buffer.
+     - serious
+     - The hold strips count only the inputs that carry a signal, which gives
+       the lanes 47.088 um and the logic bands 89% of their areas. Moving bank
+       6 north of the store, to drop the fourth column, was not taken: it
+       would stand on the west edge where the sample input's pins lie, or
+       need a channel of its own there. This was reasoned, not tried.
+     - the placed density by band, and setup at SS
+     - lanes at 74.3% against 77.4%, setup at global route +23.9 ps against
+       +13.8 ps (R41)
+   * - RF-3
+     - A bank 8.36 um wide lies under one or two M5 straps of each supply net
+       at the 5.4 um pitch, not the three that release 1.0's drop estimate
+       assumed, which could raise the drop to about 1.7%.
+     - minor
+     - None beyond the measurement: the sign-off's static drop on the routed
+       grid is the figure that counts.
+     - the sign-off's ir check
+     - see R42
+   * - RF-4
+     - The section cited a 10% derate of a Timing section that states none.
+     - minor
+     - The section states the derate of the macros' cells, 10% early and late,
+       set in the constraints of both modes at every corner.
+     - the sign-off's sdc check on derates
+     - passes (R41)
+   * - RF-5
+     - The word register was said to load after a read, which a register-port
+       read between an SC-QAM batch's store reads would break if it were so.
+       The corridor's height rested on an unstated south gap, and the
+       section gave no macro places, strips or pin ranges.
+     - minor
+     - The section says a filter read, states the gap, and gives each band,
+       macro place, strip and the sample input's pin range.
+     - the floorplan check in continuous integration
+     - passes (R41)
+   * - RF-6
+     - The tag's copy has the same input and clock as the port's flip-flop, so
+       a synthesis that merges equal registers would leave the port's
+       flip-flop driving the status register again, and no functional test
+       would see it.
+     - minor
+     - Synthesis keeps registers as written, and the netlist holds
+       ``u_fmt.scq_saturated_tag`` apart from ``scq_out_tag``.
+     - the sign-off's rtl check, which pairs registers by name
+     - passes (R41)
+
+The reviewer also noted that the requirements name single-port SRAMs. The
+derivative's own locked limits name the register files and their power
+figures, so this is the release's purpose and not a fault.
+
 Later changes
 -------------
 

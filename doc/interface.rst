@@ -177,6 +177,12 @@ functional mode depends on the release:
    * - 4
      - 1.5
      - low, as soon as ``scan_mode`` is low and without a reset
+   * - 5
+     - 1.6
+     - low, as soon as ``scan_mode`` is low and without a reset
+   * - 6
+     - 1.7
+     - low, as soon as ``scan_mode`` is low and without a reset
 
 Port timing at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -242,8 +248,10 @@ channelizer specification, Speed grade), and release 1.5, the 14-lane block on
 a cost-reduced outline, is revision 4 (see the Downstream channelizer
 specification, Cost-reduced outline). Release 1.6 is revision 5, the layout of
 release 1.5 with the register ``SATURATION`` added (see the Downstream
-channelizer specification, Saturation status). The other releases have no
-register at its address.
+channelizer specification, Saturation status). Release 1.7 is revision 6,
+release 1.6's function on two-port register files with a layout of its own
+(see the Downstream channelizer specification, Register-file derivative), and
+it keeps ``SATURATION``. The other releases have no register at its address.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +265,9 @@ register at its address.
      - read
      - 0x43485A00 + (``REVISION`` << 4) + ``LANES``, so 0x43485A0E at revision
        0, 0x43485A1E at revision 1, 0x43485A2E at revision 2, 0x43485A3E at
-       revision 3, 0x43485A4E at revision 4 and 0x43485A5E at revision 5 with
-       14 lanes, and 0x43485A0C at revision 0 with 12 lanes
+       revision 3, 0x43485A4E at revision 4, 0x43485A5E at revision 5 and
+       0x43485A6E at revision 6 with 14 lanes, and 0x43485A0C at revision 0
+       with 12 lanes
    * - 0x001
      - ``CTRL``
      - read, write

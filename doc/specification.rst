@@ -2546,6 +2546,245 @@ is an estimate.
      - 298,450
      - 301,713
 
+Register-file derivative
+------------------------
+
+Release 1.7, named ``chz_rf``, is the function of release 1.6 on the kit's
+two-port register files, laid out anew on a smaller outline at 70%
+utilization at the start of placement. Its ports, registers, addresses,
+outputs, schedule per clock cycle, clocks, constraints and port budgets are
+those of release 1.6, ``SATURATION`` included, and it is a new footprint for
+the top level (see the Integration notes, Release 1.7).
+
+Memories
+~~~~~~~~
+
+Each history bank is one ``fakeregfile_128x64`` and the coefficient store is
+four ``fakeregfile_64x64``, each holding 64 bits of the 256-bit word. Every
+memory stays behind the wrapper of release 1.6 (``sram_128x64`` and
+``sram_64x256``), and only the wrappers change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size (um)
+     - area (um2)
+     - release 1.6's macro, area (um2)
+   * - bank (7)
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 280.9
+     - ``fakeram7_128x64``, 361.2
+   * - store, one quarter of the word (4)
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 234.1
+     - ``fakeram7_64x256`` for the whole word, 1,556.1
+
+The seven banks and the store take 2,902.6 um2 against 4,084.2 um2. A
+register file has a read port (``rclk``, ``ren_in``, ``raddr_in``,
+``rdata_out``) and a write port (``wclk``, ``wen_in``, ``waddr_in``,
+``wdata_in``, ``wmask_in``), with every pin on its west edge on M4.
+
+The schedule was written for single-port banks and stays as it is, so each
+wrapper drives both ports from its one address and its single-port controls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - driven by the wrapper with
+   * - ``rclk``
+     - the wrapper's read clock, gated by the read enable
+   * - ``wclk``
+     - the wrapper's write clock, gated by the write enable
+   * - ``ren_in``
+     - the read enable, ``ce`` and not ``we``
+   * - ``wen_in``
+     - the write enable, ``ce`` and ``we``
+   * - ``raddr_in``, ``waddr_in``
+     - ``addr``
+   * - ``wdata_in``
+     - ``wdata`` (for the store, bits 64q+63 to 64q of quarter q)
+   * - ``wmask_in``
+     - all ones
+   * - ``rdata_out``
+     - ``rdata`` (for the store, bits 64q+63 to 64q from quarter q)
+
+Every access therefore falls in the cycle in which release 1.6 makes it, and
+every output, register and schedule per cycle is release 1.6's, bit-exact to
+the model.
+
+Each clock pin of a register file draws its energy on every edge, whatever its
+enable is, so each wrapper has two clock gates (``cg_cell``), one for each
+port, in place of release 1.3's one. A bank's read clock has an edge only in a
+cycle that reads and its write clock only in one that writes. One gate of the
+store drives the four read clocks and the other the four write clocks. As in
+release 1.3 the reset does not force these gates open, and their test enable
+is ``scan_en``. With one gate for both pins, both clocks of every bank would
+run in every access, which costs about 13.7 mW on the workload.
+
+The schedule leaves three combinations of the macro's pins unused, and the
+model defines each of them:
+
+- A read and a write of one address in one cycle never occur, since the read
+  enable excludes the write enable. The model returns the word stored before
+  the edge.
+- The mask is never partial. The model writes only the bits whose mask bit is
+  set.
+- In a cycle without a read, ``rdata_out`` holds the word of the last read.
+  The design does not rely on it. A bank's output register loads only in the
+  cycle after a read of its bank, the store's word register only in the cycle
+  after a filter read, and the register port takes a store word in the cycle
+  after its own read, each at the first edge after the read, before any later
+  access can change ``rdata_out``.
+
+The four store quarters share one address, one clock and one pair of
+enables, so the word is always read and written whole, as in release 1.6.
+
+Models
+~~~~~~
+
+The kit's behavioural Verilog of these macros describes one clock, a
+``ce_in`` and ``we_in`` pair and a single port whose write ORs the data into
+the stored word, which matches neither their Liberty nor their LEF. The
+project therefore models each register file itself, from the Liberty's pins
+and arcs: a write on the rising edge of ``wclk`` when ``wen_in`` is high,
+under the mask, and a read on the rising edge of ``rclk`` when ``ren_in`` is
+high, held until the next read. The sign-off configuration names these
+models for the macros.
+
+Their Liberty is a single typical view, like the SRAMs', so timing through
+them carries a derate of 10%, early and late, on the macros' cells in the
+constraints of both modes and at every corner, as for the SRAMs, and their
+power is an estimate. The specification's limits take 3 mW for each bank and 5 mW for the
+store, shared by bits, so 1.25 mW for each quarter.
+
+Saturation channel
+~~~~~~~~~~~~~~~~~~
+
+In release 1.6 the flip-flops of ``scq_out_tag`` also drove the selection of
+the channel's bit in ``SATURATION``, which took the port's budget at SS from
++210.0 to +53.2 ps (run R37). In this release an output port's flip-flop drives
+only its port. The formatter keeps a copy of the tag, loaded in the same cycle
+from the same value, and ``SATURATION`` takes the channel from the copy, so
+every bit keeps its stated latency.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0x43485A6E: ``LANES`` in bits 3:0 and layout
+revision 6 in bits 7:4. Its ``scan_out`` bits are low while ``scan_mode`` is
+low, as in release 1.3.
+
+Outline
+~~~~~~~
+
+The outline is derived as for release 1.5 from the synthesized netlist of the
+patched RTL: 42,076 cells, 7,655.5 um2 of cells after the scan swap, an
+estimated 75.8 um2 of taps and 2,902.6 um2 of macros. At 70% and about 1.5:1
+this gives a die of 16,295 um2, 5 um2 inside the specification's goal of
+16,300 um2, and the first netlist of the change gave 16,317 um2, over it (run
+R41). The core is therefore sized for 70.2%, within the accepted 69% to 71%:
+149.202 by 101.520 um (376 rows), a die of 153.522 by 105.840 um, 16,248.8
+um2, 9.7% smaller than release 1.5's.
+
+Floorplan
+~~~~~~~~~
+
+A register file is 8.36 um wide and has every pin on its long west edge, so
+two macros cannot stand side by side without closing the pins of the one to
+the east. Three banks in one column would take 100.8 um of the 101.52 um
+core height and leave no way across the column below M5, and a trial with a
+quarter of the store at the head of each of four full columns left about 300
+gcell edges over capacity on M6 (run R41). The banks therefore stand in four
+columns, two in each of the first three and bank 6 in the fourth. A column's
+upper bank stands 0.96 um below the core's north edge and its lower bank
+4.32 um above the south edge, for the chain ends as in release 1.3, which
+leaves a corridor of 29.04 um between them where every layer crosses the
+column. The columns face each other in pairs across one shared channel, which
+holds both columns' interface registers and hold buffers: columns 0 and 2 are
+mirrored with their pins east, and columns 1 and 3 are unmirrored with their
+pins west.
+
+The strip in front of each macro's pins, kept free of the first placement for
+hold buffers, is sized for five buffers an input as in release 1.0, but the
+64 write-mask pins are tied high and take none. The strip is therefore 1.512
+um for a bank and 1.944 um for a store quarter, and a column is a halo, a
+macro, a halo, a strip and half of a 4.32 um channel wide, 14.202 um. The
+logic bands share what is left at 89% of their areas at one density, the
+west band no narrower than the store needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - from, to (um)
+     - contents
+   * - west
+     - 2.160, 36.018
+     - halfband, rotator, the store and its word register and tap select
+   * - column 0, pins east
+     - 36.018, 50.220
+     - banks 0 and 1 at x = 37.098 um
+   * - column 1, pins west
+     - 50.220, 64.422
+     - banks 2 and 3 at x = 54.972 um
+   * - column 2, pins east
+     - 64.422, 78.624
+     - banks 4 and 5 at x = 65.502 um
+   * - column 3, pins west
+     - 78.624, 92.826
+     - bank 6 at x = 83.376 um
+   * - spine
+     - 92.826, 103.626
+     - crossbar, scheduler
+   * - lanes
+     - 103.626, 150.714
+     - fourteen lane strips of 26 rows
+   * - east
+     - 150.714, 151.362
+     - formatter, output registers
+
+The upper banks stand at y = 69.12 um and the lower at y = 6.48 um. A mirrored
+column stands a halo inside its band's west edge, moved east by whole sites
+until no M5 track lies within 16 nm of its pins' outer edge: a layout with
+column 2's pins 8 nm from a track left 885 spacing faults on M4 at those pins
+after detailed routing (run R41), so column 2 moved east by two sites.
+
+The store's four macros stand in two stacks of two in the south-west corner.
+Quarters 0 and 1 are mirrored, flush with the core's west edge at x = 2.16
+um, and quarters 2 and 3 are unmirrored at x = 20.898 um, facing them across
+one channel that holds the word register, the tap select and the macros' hold
+buffers. The broadcast of the coefficient leaves this channel toward the
+lanes. The lower macros stand at y = 2.16 um and the upper ones at y = 30.24
+um, on the next step of the eight-row grid, so that their pins stay on the M4
+tracks, 0.08 um above the lower ones. The sample input's pins lie on the west
+edge above the store, from 61.32 to 101.68 um, where the store does not block
+M4. The other pins keep the edges of release 1.0 and their order along each
+edge, on the new edges, and the chain ends sit beside their pins, as in
+release 1.5.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The derivative is built in a tree of its own, ``build/rf/tree``, which ``make
+rf-tree`` lays out from every file that git tracks, patched by
+``derivative/lowpower.patch``, ``derivative/compact.patch``,
+``eco/saturation.patch`` and ``derivative/regfile.patch``. The last patch
+changes the wrappers, adds the memories' models, the tag's copy and
+``REVISION`` 6, sets the bench's expected ``ID`` and, for the build with gate
+probes, its count of 238 clock gates, and sets the flow settings of the
+outline and floorplan above. ``make rf-TARGET`` makes a target in the
+tree, and ``make rf-signoff`` builds the layout to GDS and the hand-off
+views, signs it off with ``signoff/chz_rf.toml`` and runs the own checks of
+release 1.5 on it. The configuration includes the derivative's locked limits,
+which keep release 1.5's bars with the register files' power figures and add
+``die_area_um2`` at most 16,300 um2, and adds release 1.3's bound on the
+logic's power as a goal of its own. ``make signoff`` runs it last.
+
 Filter responses
 ----------------
 
