@@ -204,7 +204,8 @@ check-placed-faults: $(addprefix $(PLACED_FAULTS_DIR)/,macro_outside_core.odb su
 # continuous integration, on every landing
 CI_DIR := build/ci
 CI_CORES := 8
-CI_STEPS := ci-function eco-function l12-function lp-function fast-function place place-check check-placed equiv signoff-early
+CI_STEPS := ci-function eco-function l12-function lp-function fast-function rf-function place place-check check-placed equiv \
+  signoff-early rf-place-check
 CI_SUMMARY := ^SIGNOFF |Verdict|^placed check|^floorplan check|^slice report: (PASS|FAIL)|^Design area
 
 ci-function:
