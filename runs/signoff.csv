@@ -128,3 +128,22 @@ chz_lp,setup_slack_ns,0.07014
 chz_lp,synth_cells,42068
 chz_lp,timed_endpoints,47996
 chz_lp,wire_length_um,295813
+chz_rf,bench_ofdm_out_per_kcycle,204.8
+chz_rf,bench_samples_in_per_kcycle,409.6
+chz_rf,bench_scqam_out_per_kcycle,12.8
+chz_rf,bench_window_begin_ns,6928.5
+chz_rf,bench_window_end_ns,33178.5
+chz_rf,cell_area_um2,7947.86
+chz_rf,core_area_um2,15147
+chz_rf,die_area_um2,16248.8
+chz_rf,excepted_endpoints,3488
+chz_rf,exceptions,31
+chz_rf,hold_slack_ns,0.006846
+chz_rf,logic_power_mw,22.4622
+chz_rf,max_delays_ns,11
+chz_rf,period_ns,1
+chz_rf,power_mw,63.4682
+chz_rf,setup_slack_ns,0.040144
+chz_rf,synth_cells,42076
+chz_rf,timed_endpoints,48262
+chz_rf,wire_length_um,289314
