@@ -490,3 +490,27 @@ before the clock tree use ideal clocks and estimated wires.
        new cell
      -
      - r40_saturation_drc_draws
+   * - R41
+     - 7ff9649 with the working files, then 34bc57c
+     - 14
+     - release 1.7 measured, five layouts to global route or further: the
+       outline at 70.2%, four bank columns facing in pairs, a gate for each
+       memory port, hold strips without the tied mask pins
+     - +23.9 at global route (E)
+     - 0
+     - 
+     - 25 edges at global route (E; A 300), 0 after detailed routing
+     - 
+     - 7,800.4 placed (E)
+     - r41_regfile_floorplan
+   * - R42
+     - 34bc57c and the next commit
+     - 14
+     - release 1.7 to GDS, whole sign-off: SIGNOFF PASS
+     - +40.1
+     - 0
+     - +17.0 / +6.8
+     - 25 edges at global route, 0 after detailed routing
+     - 0 in judged rules
+     - 7,947.9
+     - r42_regfile_signoff
