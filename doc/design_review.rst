@@ -388,7 +388,8 @@ carries each fix.
        clock with the write enable, so each pin has an edge only for its own
        access.
      - the sign-off's power goal
-     - the first layout, with one gate a wrapper, read 77.106 mW (R41)
+     - 77.106 mW with one gate a wrapper (R41), 63.47 mW with a gate a port
+       (R42)
    * - RF-2
      - The bands left the lane array 86% and the spine 85% of the widths that
        their areas ask for at one density, and the width of a column could
@@ -411,7 +412,7 @@ carries each fix.
      - None beyond the measurement: the sign-off's static drop on the routed
        grid is the figure that counts.
      - the sign-off's ir check
-     - see R42
+     - 0.95% on VDD and 0.96% on VSS, at banks 0 and 1 (R42)
    * - RF-4
      - The section cited a 10% derate of a Timing section that states none.
      - minor
@@ -603,3 +604,21 @@ Each change is checked against the findings above that it touches.
        crossing check and ``scan-ends``, all in ``make sat-signoff``. The
        routed netlist is proved equal to the patched RTL
      - passes (R37, and the release run R39)
+   * - Release 1.7, release 1.6's function on two-port register files, laid
+       out anew at 70% utilization at the start of placement on a die of
+       16,248.8 um2
+     - the register files take 1,182 um2 of macro area out. The memories, their
+       wrappers and the floorplan change, so the specification's new section
+       had a review of its own, above, with six findings. No pipeline stage,
+       latency, schedule or access per cycle changes
+     - RF-1 to RF-6 as above. DR-9: a lane strip has 26 rows, more than the 20
+       of a 40-bit register, and the slice report found all 2,156 slice
+       registers on their sites. DR-10: the band widths follow from the areas
+       at 70.2%, at 89% for the logic bands. DR-11: the corridors between each
+       column's banks carry the crossings, and the 25 edges one track over
+       capacity at global route were cleared by the router. DR-5 and DR-8: the
+       bench's reset runs, the gate-level runs from random starts, the
+       four-state simulation, the crossing check and ``scan-ends``, all in
+       ``make rf-signoff``. The routed netlist is proved equal to the patched
+       RTL
+     - passes (R42)

@@ -2665,6 +2665,328 @@ Views
 and every file in it names the commit that the tree was laid out from. The
 views check passed in R37.
 
+Release 1.7
+-----------
+
+Release 1.7, named ``chz_rf``, is release 1.6's function, ``SATURATION``
+included, on the kit's two-port register files: seven ``fakeregfile_128x64``
+banks and a coefficient store of four ``fakeregfile_64x64`` (see the
+specification, Register-file derivative). Its ports, registers, addresses,
+schedule per clock cycle, throughput, clocks, uncertainties, resets,
+constraints and port budgets are those of release 1.6, at 1.0 GHz. It is laid
+out anew on an outline of its own, 9.7% smaller than release 1.5's, so it is a
+new footprint: a top that placed release 1.5 or 1.6 places it anew and routes
+to its pins and straps. The pins keep the edges of release 1.0 and their
+order along each edge. The sections of release 1.5 hold for it except where
+this section gives other figures. Its ``ID`` reads 0x43485A6E, and its
+``scan_out`` is low while ``scan_mode`` is low. The cell is named ``chz`` in
+every view, so a top reads the views of one release only.
+
+It is built in a tree of its own (``build/rf/tree``, with its results in
+``build/rf/work``) from release 1.6's patches and
+``derivative/regfile.patch``. Its figures come from R42, the whole sign-off of
+``make rf-signoff SIGNOFF_ARGS=--record`` on the files of commit 34bc57c,
+which gave SIGNOFF PASS and whose figures commit ec47704 records.
+
+What a top that placed release 1.5 or 1.6 changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block's area: 153.522 by 105.840 um, 9.882 um narrower and 4.32 um
+  lower than release 1.5, with the core inset by 2.16 um on every side.
+- Every signal pin's position along its edge, from the table below. Edges,
+  layers and order are those of release 1.0.
+- The M9 straps: 14 of each rail over the new core height, with release 1.0's
+  width, pitch and first centres.
+- The placement grid: the west and east edges carry pins on M6, so the
+  origin's y must be a multiple of 8.64 um, as for release 1.5.
+- The scan chain file, since the chains are stitched anew: 15 chains of 761
+  flip-flops on ``clk_dsp`` and one of 79 on ``clk_cfg``.
+- The register map of release 1.6, with ``SATURATION`` at 0x006, for a top
+  that placed release 1.5.
+- The power at the block's pins is about that of release 1.6, in a smaller
+  area.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The placement check of R42 found all 210 pins in the order of
+``flow/pin_order.txt`` along every edge. The table is printed by ``make
+rf-pin-table`` from the routed DEF of R42, in the form of the section Pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - edge
+     - layer
+     - position (um)
+     - pitch (um)
+     - order along the edge
+   * - ``scq_out_valid``
+     - output
+     - east
+     - M6
+     - 5.392
+     - 
+     - 
+   * - ``scq_out_tag[1:0]``
+     - output
+     - east
+     - M4, M6
+     - 6.732 to 8.080
+     - 1.348
+     - bit 0 first
+   * - ``scq_out_data[31:0]``
+     - output
+     - east
+     - M4, M6
+     - 9.420 to 49.932
+     - 
+     - bit 0 first
+   * - ``ofdm_out_valid``
+     - output
+     - east
+     - M6
+     - 55.824
+     - 
+     - 
+   * - ``ofdm_out_data[31:0]``
+     - output
+     - east
+     - M4, M6
+     - 56.364 to 100.332
+     - 
+     - bit 0 first
+   * - ``cfg_addr[11:0]``
+     - input
+     - north
+     - M5, M7
+     - 36.108 to 99.084
+     - 
+     - not in bit order
+   * - ``cfg_wdata[31:0]``
+     - input
+     - north
+     - M5, M7
+     - 36.876 to 90.348
+     - 
+     - not in bit order
+   * - ``cfg_rdata[31:0]``
+     - output
+     - north
+     - M5, M7
+     - 63.180 to 89.484
+     - 
+     - not in bit order
+   * - ``cfg_we``
+     - input
+     - north
+     - M5
+     - 79.116
+     - 
+     - 
+   * - ``rst_cfg_n``
+     - input
+     - north
+     - M7
+     - 93.456
+     - 
+     - 
+   * - ``cfg_req``
+     - input
+     - north
+     - M5
+     - 94.284
+     - 
+     - 
+   * - ``cfg_ack``
+     - output
+     - north
+     - M5
+     - 95.052
+     - 
+     - 
+   * - ``rst_dsp_n``
+     - input
+     - north
+     - M5
+     - 99.852
+     - 
+     - 
+   * - ``clk_cfg``
+     - input
+     - north
+     - M7
+     - 101.648
+     - 
+     - 
+   * - ``clk_dsp``
+     - input
+     - north
+     - M5
+     - 103.692
+     - 
+     - 
+   * - ``scan_in[15:0]``
+     - input
+     - south
+     - M5, M7
+     - 40.140 to 148.236
+     - 
+     - not in bit order
+   * - ``scan_out[15:0]``
+     - output
+     - south
+     - M5, M7
+     - 43.152 to 144.684
+     - 
+     - not in bit order
+   * - ``scan_en``
+     - input
+     - south
+     - M5
+     - 80.652
+     - 
+     - 
+   * - ``scan_mode``
+     - input
+     - south
+     - M5
+     - 83.916
+     - 
+     - 
+   * - ``smp_in_valid``
+     - input
+     - west
+     - M6
+     - 62.864
+     - 
+     - 
+   * - ``smp_in_data[23:0]``
+     - input
+     - west
+     - M4, M6
+     - 64.428 to 100.112
+     - 
+     - bit 0 first
+
+``cfg_addr[11:0]`` by bit, position along its edge in um:
+
+0: 36.108 M5, 1: 50.412 M5, 2: 53.580 M5, 3: 51.180 M5, 4: 92.652 M5, 5: 91.884 M5, 6: 95.888 M7, 7: 91.116 M5, 8: 96.656 M7, 9: 97.452 M5, 10: 99.084 M5, 11: 98.316 M5
+
+``cfg_wdata[31:0]`` by bit, position along its edge in um:
+
+0: 73.548 M5, 1: 60.780 M5, 2: 54.416 M7, 3: 61.548 M5, 4: 60.012 M5, 5: 59.152 M7, 6: 58.380 M5, 7: 56.844 M5, 8: 90.348 M5, 9: 55.980 M5, 10: 62.352 M7, 11: 36.876 M5, 12: 37.644 M5, 13: 38.412 M5, 14: 39.276 M5, 15: 40.044 M5, 16: 40.812 M5, 17: 41.616 M7, 18: 42.444 M5, 19: 43.212 M5, 20: 44.048 M7, 21: 44.816 M7, 22: 45.612 M5, 23: 51.984 M7, 24: 49.644 M5, 25: 52.812 M5, 26: 57.612 M5, 27: 55.184 M7, 28: 46.992 M7, 29: 47.504 M7, 30: 48.016 M7, 31: 48.784 M7
+
+``cfg_rdata[31:0]`` by bit, position along its edge in um:
+
+0: 87.948 M5, 1: 81.516 M5, 2: 87.084 M5, 3: 79.980 M5, 4: 86.288 M7, 5: 80.748 M5, 6: 88.716 M5, 7: 83.916 M5, 8: 89.484 M5, 9: 85.520 M7, 10: 83.088 M7, 11: 75.152 M7, 12: 64.784 M7, 13: 77.580 M5, 14: 67.212 M5, 15: 74.316 M5, 16: 65.552 M7, 17: 68.748 M5, 18: 63.948 M5, 19: 67.980 M5, 20: 72.720 M7, 21: 70.380 M5, 22: 66.348 M5, 23: 71.148 M5, 24: 78.348 M5, 25: 84.684 M5, 26: 82.284 M5, 27: 75.920 M7, 28: 63.180 M5, 29: 71.916 M5, 30: 76.716 M5, 31: 69.520 M7
+
+``scan_in[15:0]`` by bit, position along its edge in um:
+
+0: 49.936 M7, 1: 108.876 M5, 2: 89.232 M7, 3: 69.612 M5, 4: 46.668 M5, 5: 40.140 M5, 6: 76.176 M7, 7: 53.196 M5, 8: 102.348 M5, 9: 92.556 M5, 10: 148.236 M5, 11: 115.472 M7, 12: 138.384 M7, 13: 135.084 M5, 14: 118.672 M7, 15: 60.944 M7
+
+``scan_out[15:0]`` by bit, position along its edge in um:
+
+0: 111.948 M5, 1: 95.628 M5, 2: 72.684 M5, 3: 59.536 M7, 4: 43.152 M7, 5: 79.212 M5, 6: 56.268 M5, 7: 105.612 M5, 8: 98.832 M7, 9: 144.684 M5, 10: 125.072 M7, 11: 128.272 M7, 12: 141.456 M7, 13: 121.744 M7, 14: 131.600 M7, 15: 64.236 M5
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - first centre x (um)
+     - pitch (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 14
+     - 1.600
+     - 9.560
+     - 10.800
+     - 2.151 to 103.689
+   * - ``VSS``
+     - M9
+     - 14
+     - 1.600
+     - 4.160
+     - 10.800
+     - 2.151 to 103.689
+
+The sample input's pins lie from 61.32 um up the west edge, above the store,
+whose macros block M4 below that.
+
+Supplies and drop
+~~~~~~~~~~~~~~~~~
+
+In R42 the block drew 63.47 mW on the testbench's workload at TT, of which
+41.0 mW in the memories and 1.4 mW of leakage, which is 90.7 mA through each
+rail at 0.70 V. The static drop from the M9 pins to any cell was 6.65 mV
+(0.95%) on ``VDD`` at bank 0 and 6.72 mV (0.96%) on ``VSS`` at bank 1, so a
+top may drop at most 7.35 mV on ``VDD`` and 7.28 mV on ``VSS`` at the block's
+pins where the 2% limit holds for both together. The memories' power is an
+estimate, and so are the current and the drop.
+
+Clock trees and port slacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 1.5. At SS ``clk_dsp`` reaches its
+registers at 222.0 to 250.1 ps and its memories at 227.4 to 241.0 ps, and
+``clk_cfg`` its registers at 124.5 to 136.5 ps. Registers on port paths lie
+within 11.2 ps of the mean. The worst slack of each group of ports from the
+flow's port files of R42, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - sample input
+     - 218.4
+     - 60.4
+     - 401.5
+     - 12.4
+   * - OFDM output
+     - 214.7
+     - 116.5
+     - 379.7
+     - 63.5
+   * - SC-QAM output
+     - 182.7
+     - 121.7
+     - 337.5
+     - 64.6
+   * - register port inputs
+     - 2,585.2
+     - 16.9
+     - 2,716.8
+     - 6.2
+   * - register port outputs
+     - 2,577.3
+     - 113.8
+     - 2,719.8
+     - 54.4
+
+The hold slacks at the register port's and sample input's pins rest on the
+assumed ``BUFx2`` driver, as for release 1.0.
+
+Spare cells and views
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout carries 510 spare gates in 51 groups of ten, 1.05% of its 48,558
+cells, with the cells, names and rules of the section Spare cells. ``make
+rf-views`` builds the hand-off views into ``build/rf/work/views``; the first
+line of the manifest reads ``release 1.7, the 14-lane block chz_rf on two-port
+register files``. ``make rf-views-check`` passed on the views of R42. The
+memories have no layout in the kit, so their cells in the GDS are empty and a
+top's DRC and LVS take them from their LEF, as the block's sign-off does.
+
 Estimates
 ---------
 

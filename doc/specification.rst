@@ -2785,6 +2785,41 @@ which keep release 1.5's bars with the register files' power figures and add
 ``die_area_um2`` at most 16,300 um2, and adds release 1.3's bound on the
 logic's power as a goal of its own. ``make signoff`` runs it last.
 
+Figures
+~~~~~~~
+
+The whole sign-off of the derivative, run R42, gave SIGNOFF PASS with these
+figures beside release 1.6's (R37). Power is at TT on the workload, and the
+memories' share, the current and the drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - die (um2)
+     - 18,000.6
+     - 16,248.8
+   * - setup at SS, hold at SS, TT and FF (ps)
+     - +41.5, +25.3, +16.4, +9.8
+     - +40.1, +17.0, +9.1, +6.8
+   * - ``scq_out_tag`` setup slack at SS (ps)
+     - +53.2
+     - +192.0
+   * - power, of which logic (mW)
+     - 63.12, 22.91
+     - 63.47, 22.46
+   * - static IR drop, VDD and VSS
+     - 0.95%, 0.90%
+     - 0.95%, 0.96%
+   * - cells synthesized, placed
+     - 42,045, 47,832
+     - 42,076, 48,558
+   * - wire length (um)
+     - 301,713
+     - 289,314
+
 Filter responses
 ----------------
 
