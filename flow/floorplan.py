@@ -462,7 +462,7 @@ def main():
             store_origins = [[core_lx, core_ly], [core_lx, upper_y], [east_x, core_ly], [east_x, upper_y]]
             store_orients = ["MY", "MY", "R0", "R0"]
     else:
-        store_lx = bands["spine"][1] - STORE_CHANNEL_MIN - hold_room[STORE_MASTER] - MACRO_HALO - store_w
+        store_lx = bands["spine"][1] - STORE_CHANNEL_MIN - hold_room[store_master] - MACRO_HALO - store_w
         store_lx = max(core_lx + math.floor((store_lx - core_lx) / site_w + 1e-6) * site_w,
                        bands["spine"][0] + MACRO_HALO)
         store_ly = core_ly + round((core_h - store_h) / 2 / macro_step) * macro_step
