@@ -514,3 +514,16 @@ before the clock tree use ideal clocks and estimated wires.
      - 0 in judged rules
      - 7,947.9
      - r42_regfile_signoff
+   * - R43
+     - 8eb108b (release 1.7)
+     - 14, 14, 12, 14, 14, 14, 14, 14
+     - release run of all eight releases from a clean clone, SIGNOFF PASS for
+       each with the release bars; every routed DEF as before
+     - +65.1, +65.1, +58.2, +70.1, +40.4 (at 833 ps), +41.4, +41.5, +40.1
+     - 0
+     - +18.0 / +5.8, +17.9 / +5.7, +22.5 / +5.1, +26.0 / +7.9, +19.6 / +7.3,
+       +25.3 / +9.8, +25.3 / +9.8, +17.0 / +6.8
+     - 0 router violations
+     - 0 in judged rules
+     - 8,246.8, 8,246.8, 7,272.6, 7,980.5, 8,318.9, 7,922.8, 7,932.6, 7,947.9
+     - r43_release
