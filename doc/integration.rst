@@ -2686,7 +2686,9 @@ It is built in a tree of its own (``build/rf/tree``, with its results in
 ``build/rf/work``) from release 1.6's patches and
 ``derivative/regfile.patch``. Its figures come from R42, the whole sign-off of
 ``make rf-signoff SIGNOFF_ARGS=--record`` on the files of commit 34bc57c,
-which gave SIGNOFF PASS and whose figures commit ec47704 records.
+which gave SIGNOFF PASS and whose figures commit ec47704 records. Release 1.7
+is commit 8eb108b: its release run R43 rebuilt the same layout byte for byte
+in a clean clone and signed it off with the release bars.
 
 What a top that placed release 1.5 or 1.6 changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
