@@ -712,7 +712,7 @@ Resets
 
 ``rst_dsp_n`` and ``rst_cfg_n`` are active low and independent. Either may be
 asserted at any time, and each must be held for at least three cycles of its
-clock, with that clock running (3 ns for ``rst_dsp_n``, 15 ns for
+clock, with both clocks running (3 ns for ``rst_dsp_n``, 15 ns for
 ``rst_cfg_n``). Assertion and release both pass through two flip-flops of the
 domain's clock before they act. The effect of each reset alone is given in the
 specification's Clocks and resets section, and the register-port outcomes in the
@@ -734,7 +734,8 @@ At integration this means:
   it are o[31] and s_c[3] of the samples accepted after the release.
 - A register-port request made during ``rst_dsp_n`` is acknowledged after the
   release.
-- A transfer in flight when ``rst_cfg_n`` is asserted is never acknowledged.
+- A transfer in flight when ``rst_cfg_n`` is asserted is not acknowledged
+  after the second ``clk_cfg`` edge that follows the assertion.
   The requester is reset with ``rst_cfg_n``, or abandons the transfer and
   starts it again after the release.
 
@@ -3008,7 +3009,8 @@ What the top provides
 ---------------------
 
 - ``clk_dsp`` at 1.0 GHz (at 1.2 GHz, a period of 833 ps, for release 1.4) and
-  ``clk_cfg`` at 200 MHz, each running whenever its reset is asserted, with
+  ``clk_cfg`` at 200 MHz, both running whenever either reset is asserted
+  (outside resets either may stop, and a transfer then waits for it), with
   jitter within the block's clock uncertainty, and a tree balanced to the mean
   clock arrival of each corner. The top's timing
   applies the block's uncertainties and a 5% derate to the models' delays.

@@ -228,14 +228,20 @@ A transfer starts when ``cfg_req`` is high while the port is idle, and
 them and ``cfg_req`` until ``cfg_ack``. ``cfg_ack`` is high for one ``clk_cfg``
 cycle, with ``cfg_rdata`` valid for a read. ``cfg_rdata`` is zero after a write.
 A request that is still high in the cycle after ``cfg_ack`` starts the next
-transfer once the port is idle again. The port crosses into ``clk_dsp`` by a
-four-phase handshake, so a transfer takes about six ``clk_cfg`` cycles.
+transfer once the port is idle again. A request that is still high when the
+port leaves its reset starts a new transfer. The port crosses into ``clk_dsp``
+by a four-phase handshake, so a transfer takes about six ``clk_cfg`` cycles.
+With both clocks running and neither reset asserted, ``cfg_ack`` comes at most
+eight ``clk_cfg`` cycles after the start, twelve for a ``COEF_CMD`` write. A
+write acts, and a read samples its register, at one ``clk_dsp`` edge between
+the start and ``cfg_ack``.
 
 Registers
 ---------
 
 Addresses are word addresses. Reads of an address that is not listed return
-zero, and writes to it are ignored. Every register below lives in ``clk_dsp``
+zero, and writes to it are ignored. Bits that the table does not name read
+zero, and writes ignore them. Every register below lives in ``clk_dsp``
 and is cleared by ``rst_dsp_n`` unless the table says otherwise. ``REVISION``
 is the revision of the layout, 0 for release 1.0 and 1 for release 1.1, its
 metal revision (see the Downstream channelizer specification, Metal
@@ -276,7 +282,9 @@ it keeps ``SATURATION``. The other releases have no register at its address.
      - ``STATUS``
      - read; write 1 to clear bit 2
      - bit 0 ``armed``, bit 1 ``done``, bit 2 ``refused`` (sticky), bit 3
-       ``active_set`` (0 for A), bit 4 ``coef_busy``
+       ``active_set`` (0 for A), bit 4 ``coef_busy``, a register access to the
+       store waiting for its cycle; the port carries one transfer at a time, so
+       a read of ``STATUS`` returns it as 0
    * - 0x003
      - ``SWAP_COUNT``
      - read, write
@@ -349,11 +357,16 @@ Where requests meet
      - the port carries one transfer at a time, so they take effect in the
        order of their acknowledges
    * - ``rst_dsp_n`` during a transfer
-     - the transfer is held until the reset ends and then takes effect against
-       the reset register values; a read in flight returns the value from
-       before or after the reset
+     - a transfer that ``clk_dsp`` carried out before the reset acted is either
+       acknowledged, with ``cfg_ack`` rising by the third ``clk_cfg`` edge after
+       ``rst_dsp_n`` falls, and the reset clears what it wrote to the registers
+       that it clears, or carried out again after the reset ends and
+       acknowledged then; any other is held until the reset ends and then takes
+       effect against the reset register values; a read in flight returns the
+       value from before or after the reset
    * - ``rst_cfg_n`` during a transfer
-     - the transfer may or may not take effect, and is not acknowledged
+     - the transfer may or may not take effect; ``cfg_ack`` can still rise at
+       the first two ``clk_cfg`` edges after ``rst_cfg_n`` falls, and not later
    * - ``SWAP_ARM`` with the count already passed
      - the swap fires at the next OFDM slot that starts after the arm write
    * - ``SATURATION`` write of 1 to a bit whose event is flagged in the cycle

@@ -116,7 +116,9 @@ the frequency word after each halfband output:
    The outputs are sat16(rhe(x16 G, 19)) and sat16(rhe(y16 G, 19)).
 
 The rotator starts one rotation a cycle. For each halfband output it rotates
-channel 0, 1 and so on in consecutive cycles.
+channel 0, 1 and so on in consecutive cycles. A written frequency word is first
+added after the first halfband output that the rotator takes after the write
+acts, at most 10 ``clk_dsp`` cycles after that output's last input sample.
 
 OFDM filter
 -----------
@@ -265,8 +267,8 @@ Path enables
 
 Each path has an enable bit, cleared by ``rst_dsp_n``. The schedule runs whatever
 the enables are, and an output leaves the block only if its path is enabled
-when the output reaches the formatter. Reset selects set A as the active OFDM
-set, and the store keeps its contents.
+in the cycle before it appears at its port. Reset selects set A as the active
+OFDM set, and the store keeps its contents.
 
 Output order
 ------------
@@ -293,10 +295,13 @@ Clocks and resets
 Each reset is an asynchronous active-low input. In its domain it passes through
 two flip-flops without asynchronous reset, and every other flip-flop of the
 domain takes a synchronous reset from the second one, so assertion and release
-are both timed. The reset input must be held for at least three cycles of its
-clock, with the clock running. ``scan_mode`` selects the reset input directly.
-The synchronized reset forces every clock gate open, so that synchronous resets
-reach gated registers.
+are both timed. A reset acts at every edge of its clock from the third after its
+input falls to the second after it rises, so outputs can still leave at the
+first two ``clk_dsp`` edges after ``rst_dsp_n`` falls, and a sample at one of
+the first two edges after its release is dropped. The reset input must be held
+for at least three cycles of its clock, with both clocks running. ``scan_mode``
+selects the reset input directly. The synchronized reset forces every clock gate
+open, so that synchronous resets reach gated registers.
 
 ``rst_dsp_n`` alone clears the datapath, the schedule, the write queues, the
 phases and the configuration registers. Samples that arrive during it are
@@ -308,7 +313,8 @@ returns either the value from before the reset or the value after it.
 
 ``rst_cfg_n`` alone clears the register-port interface only. A transfer in
 flight when it is asserted may or may not have taken effect in ``clk_dsp``, and
-is not acknowledged.
+is not acknowledged after the second ``clk_cfg`` edge that follows the
+assertion.
 
 **Clock tree.** Each clock is buffered from its pin on the north edge to the
 registers by a tree of one cell, ``BUFx12f`` (LVT). The tree is built at the
